@@ -193,6 +193,11 @@ Each channel has two dies on one bus with their own chip enables. The chip uses 
    * - Block erase
      - ``60h``, three row address cycles, ``D0h``, wait ready, ``70h`` and one status cycle.
 
+After ``rst_n`` is released, each sequencer sends ``FFh`` (reset) to both dies of its channel at once and waits for
+ready, as ONFI requires before any other command. Every operation first waits for ready, bounded by ``TIMEOUT``, so a
+die that is still busy after a channel reset is waited for. A cache read never crosses a block: on page 63 the next page
+is not started.
+
 The column address is 0. The three row address cycles carry ``{block[10:0], page[5:0]}``, least significant byte first.
 The die is selected by its chip enable. Status bit 0 set means the program or erase failed. A die that stays busy longer
 than ``TIMEOUT`` core cycles ends the operation with a timeout, and its chip enable is released.
@@ -326,7 +331,7 @@ Unlisted addresses read zero and ignore writes. RW1C bits are cleared by writing
      - ``INJECT_STATE``
      - W
      - [1:0] copy, [4:2] state word, [9:5] bit, [10] defer. Inverts that state bit of that controller copy at once, or with
-       [10] set in the third cycle of the next checkpoint walk.
+       [10] set three cycles after the next checkpoint walk starts.
    * - 0x19
      - ``RECOVERY_COUNTS``
      - RO

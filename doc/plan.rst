@@ -86,6 +86,17 @@ Units
      - 
      - ``sram_1024x64``, ``sram_512x64``, ``sync_bit``, ``rst_sync``, ``clk_gate``, ``clk_mux``, ``vote3``, ``test_and``
 
+Size
+----
+
+The first synthesis of the whole chip at ``CHIEN_PAR`` = 8 (the run record ``runs/trial_synthesis.rst``) gives 29,486
+standard cells at the top, pads and macros aside, and 2,957 in one ``ftl_ctrl``, so 38,357 for the chip against the
+31,000 first planned. The top was planned at 23,500 cells. The difference lies mostly in the decoder (about 10,600
+cells against 9,700), the wrappers' macro input and output registers (about 1,400 registers the plan counted under the
+table engine and the page-buffer unit), and synthesis keeping every register, which the triplicated sets need. Each step
+of ``CHIEN_PAR`` adds about 330 cells, and below 8 the decoder cannot keep up with both channels, so ``CHIEN_PAR`` stays
+at 8 and the planned size is corrected to about 38,400 cells (29,500 at the top and 2,960 for each controller copy).
+
 Memories
 --------
 
@@ -144,34 +155,567 @@ with both channels one sector every 525 cycles reaches the Chien search. At ``CH
 once it has found as many roots as the locator's degree. Below 8 the decoder falls behind the channels, which is why
 ``CHIEN_PAR`` stays within 8 to 16.
 
-Table engine and lookup
+Flash channel sequencers
+------------------------
+
+Each NAND channel has its own sequencer (``u_seq0``, ``u_seq1``). It executes the channel commands of
+the controllers in order on an ONFI SDR bus with two dies, each selected by its own CE#, and only one
+die is selected at a time. A single BCH encoder (``u_enc``) serves the program streams of both
+channels. The flash is assumed to run in SDR timing mode 5.
+
+Bus timing
+~~~~~~~~~~
+
+WE# and RE# are toggle registers beside their pads. A strobe is low for one core cycle and high for
+at least one, so the fastest strobe period is 20 ns. CLE, ALE, DQ and the DQ output enable are
+loaded in the cycle in which WE# goes low, so they are stable for 10 ns on either side of the rising
+edge at which the flash latches them. They return to their idle values no earlier than one cycle
+after that rising edge. No logic runs on a divided clock.
+
+Read data is captured by the core clock edge two cycles (20 ns) after the edge that drives RE# low.
+This is a two-cycle path from the RE# generated clock to the capture register, and the RTL
+assertion ``read_capture_two_cycles_after_re_fall`` checks that the capture enable follows every RE#
+fall by exactly two cycles. R/B# enters through a two-register synchronizer and is only polled.
+
+Every wait is longer than the mode 5 minimum:
+
+============================================  ======  ======
+Interval                                      Cycles  Time
+============================================  ======  ======
+CE# low to the first WE# rise (tCS)           3       30 ns
+WE# rise of a confirm to the R/B# level seen  11      110 ns
+at the first poll (tWB)
+Last address WE# rise to the first data WE#   21      210 ns
+rise (tADL)
+70h WE# rise to the status RE# fall (tWHR)    12      120 ns
+Last RE# rise to the next WE# fall (tRHW)     11      110 ns
+R/B# rise to the first data RE# fall (tRR)    3       30 ns
+============================================  ======  ======
+
+The cycle counts are minimums, and each of them can only grow by the waits of the state machine.
+
+Commands
+~~~~~~~~
+
+Every command lowers the CE# of its die and then waits for R/B# high before its first bus cycle,
+so a die still busy from an earlier operation is waited for. The column address is always zero.
+The row address is ``{block[10:0], page[5:0]}``, sent least significant byte first in three cycles:
+``{block[1:0], page}``, ``block[9:2]`` and ``{7'b0, block[10]}``. An erase sends zero in the page
+bits.
+
+=====================  =================================================================
+Operation              Bus sequence
+=====================  =================================================================
+Power-up reset         FFh to both dies at once, then wait for R/B#
+Read                   00h, two column and three row cycles, 30h, wait for R/B#, then
+                       4201 RE# cycles
+Program                80h, two column and three row cycles, 4201 data cycles, 10h, wait
+                       for R/B#, 70h, one status RE# cycle
+Erase                  60h, three row cycles, D0h, wait for R/B#, 70h, one status RE# cycle
+=====================  =================================================================
+
+The power-up reset runs once after ``rst_n`` is released and sends no event. Both CE# are low for
+it, because it only writes the bus. Commands that arrive meanwhile wait in the queue.
+
+The queue holds two commands, one for each slot of the channel, and they run in the order received.
+An operation code other than read, program or erase ends at once with an event and no bus activity.
+After a command ends, CE# rises unless a cache sequence stays open, and the bus stays idle for a
+recovery of eight cycles before the next command begins.
+
+Page layout
+~~~~~~~~~~~
+
+A page on the flash holds 4201 bytes: eight sectors of 512 data bytes followed by their 13 parity
+bytes, and a marker byte at column 4200. Data and parity bytes are inverted on the bus in both
+directions. The marker is programmed as 00h without inversion. On a read, the page is reported as
+erased when at least five of the eight marker bits read 1.
+
+Cache read
+~~~~~~~~~~
+
+A read with ``cmd_seq`` = 1 tells the sequencer that the next command of the channel will read the
+next page of the same block. After the array read of the first page (30h) the sequencer issues read
+cache sequential (31h), waits for R/B#, and transfers the first page from the cache register while
+the flash reads the next page into its data register. CE# stays low while the sequence is open.
+
+A later read of the expected page (same die, same block, page plus one) starts with 31h again when
+its own ``cmd_seq`` is 1, or with read cache end (3Fh) when it is 0, waits for R/B# and transfers
+the page. Any other command that finds the sequence open is preceded by 3Fh and a wait for R/B#,
+and the page in the cache register is discarded. The sequencer ignores ``cmd_seq`` on page 63, so a
+sequence never crosses a block boundary.
+
+The array read time (tR) is hidden behind the previous transfer. A cached page takes the 8402 cycles
+of its transfer, the flash's busy time after 31h, and about 16 cycles of the sequencer's own. In the
+unit testbench, with the flash busy for 2.1 us after 31h and tR = 25 us, a cached page takes 8628
+cycles.
+
+Status and timeout
+~~~~~~~~~~~~~~~~~~
+
+A program or erase ends with read status (70h) and one status byte. Its bit 0 (FAIL) is reported as
+``evt_fail``.
+
+Every wait for R/B# high, before a command and after a confirm, is bounded by ``timeout_cycles``.
+When R/B# is still low after that many cycles, the command ends with ``evt_timeout``, CE# rises,
+and an open cache sequence is forgotten. The next command is then executed normally, starting with
+its own wait for R/B#. The power-up reset also ends at a timeout, without an event.
+
+Events
+~~~~~~
+
+``evt_valid`` pulses for one cycle at the end of each command, with the fields below held until the
+next event. For a read it comes three cycles after the last ``rx_valid`` of the page.
+
+==============  =================================================================
+Signal          Meaning
+==============  =================================================================
+evt_slot        buffer of the command (a = 0, b = 1)
+evt_op          operation of the command, as received
+evt_fail        status FAIL of a program or erase
+evt_timeout     R/B# stayed low longer than ``timeout_cycles``
+evt_erased      read only: the marker byte has at least five bits set
+==============  =================================================================
+
+Program stream
+~~~~~~~~~~~~~~
+
+``tx_start`` pulses for one cycle after the 80h cycle, with ``tx_slot`` naming the buffer. The
+sequencer then takes the page's 4096 data bytes in order. A byte moves at a clock edge where both
+``tx_valid`` and ``tx_take`` are high. ``tx_take`` does not depend on ``tx_valid``. It is high at most
+every second cycle, and the first ``tx_take`` comes 30 cycles or more after ``tx_start``. A byte
+that is not valid when ``tx_take`` is high is asked for again two cycles later, and the WE# cycle
+waits for it. The source must therefore offer one byte every second cycle to keep the bus at full
+rate. After 512 bytes the sequencer sends the sector's 13 parity bytes from the encoder and takes
+no byte for 26 cycles.
+
+Read stream
+~~~~~~~~~~~
+
+Every byte of the eight sectors is passed on with ``rx_valid`` high for one cycle, at most every
+second cycle, 4200 bytes per page. The marker byte is not passed on. There is no back pressure.
+The tags are valid with ``rx_valid``.
+
+==============  =================================================================
+Signal          Meaning
+==============  =================================================================
+rx_byte         byte as read, inverted back
+rx_slot         buffer of the command
+rx_data         1 for the 512 data bytes of a sector, 0 for its parity bytes
+rx_addr         page data byte, 0 to 4095 (valid when ``rx_data`` is 1)
+rx_sector       sector, 0 to 7
+rx_first        first byte of a sector
+rx_last         last (525th) byte of a sector
+==============  =================================================================
+
+Encoder
+~~~~~~~
+
+The encoder keeps one 104-bit remainder for each channel and one shared byte-parallel step for
+g(x). The two channels take turns cycle by cycle, and each sequencer aligns its program data cycles
+with its turn, so both channels can program at once at full rate. ``in_ready[c]`` is high in the
+cycle before channel c's turn. A request registered at the end of that cycle is processed in the
+turn, and channel c's remainder top byte is on ``parity`` in the next cycle in which ``in_ready[c]``
+is high.
+
+==============  ======  =============================================================
+Port            Width   Meaning
+==============  ======  =============================================================
+in_ready        2       channel c may register a request at the end of this cycle
+in_valid        2       step request of each channel
+in_first        2       first data byte of a sector: start from a zero remainder
+in_shift        2       parity byte: shift the remainder by one byte with no feedback
+in_byte         2 x 8   data byte of each channel, not inverted
+parity          8       top byte of the remainder of the channel whose ``in_ready`` is high
+==============  ======  =============================================================
+
+After the 13 parity shifts of a sector the remainder is zero again. ``in_first`` makes a program
+cut short by a soft reset harmless to the next one.
+
+Soft reset
+~~~~~~~~~~
+
+``srst`` takes effect at the first clock edge at which it is high. The queue and the running command
+are cleared, CE# rises, WE# and RE# go high, the DQ drivers turn off, and no event is sent for the
+commands cleared. ``pbuf_ctrl`` completes their slots as aborted. ``tx_take`` and ``rx_valid`` stay
+low during the reset. A command is accepted in the first cycle after ``srst`` falls, and its bus
+activity begins after the eight-cycle recovery. The flash may still be busy or hold an open cache
+sequence, so the sequencer remembers an open sequence through the soft reset and ends it with 3Fh
+before the next command unless that command continues it.
+
+Test mode
+~~~~~~~~~
+
+While ``test_mode`` is 1, both CE# are forced high, WP# low and the DQ drivers off, so that scan
+shifting sends nothing to the flash. These three gates follow the pad registers and are the only
+logic between a register and a NAND pad. In function WP# is low during ``rst_n`` and high after it.
+
+Sector code and decoder
 -----------------------
 
-The engine serves one voted request stream. The controllers issue one table request at a time and wait for its
-completion. SPI table access, format and table error injection are admitted only while the controllers are idle, so a
-lookup always finds its macro free.
+Code
+~~~~
+
+Every sector of a page is protected by a binary BCH code over GF(2^13) that corrects up to eight bit errors. The field
+is built from the primitive polynomial x^13 + x^4 + x^3 + x + 1, with alpha a root. The generator polynomial g(x) is
+the least common multiple of the minimal polynomials of alpha^1, alpha^3, ..., alpha^15. It has degree 104 and, with
+bit k holding the coefficient of x^k, reads 0x115F914E07B0C138741C5C4FB23. The code of length 8191 is shortened to
+4,200 bits.
+
+A sector is 512 data bytes followed by 13 parity bytes (525 bytes). The codeword c(x) is read from the bytes in order,
+most significant bit first, so bit 7 of byte 0 is the coefficient of x^4199 and bit 0 of byte 524 that of x^0. The
+parity is r(x) = m(x) x^104 mod g(x), and its coefficient of x^103 is bit 7 of parity byte 0.
+
+On the flash every data and parity byte is inverted, on program and on read. An erased sector (all FFh) therefore reads
+as all zeros, which is a codeword. Column 4200 of a page, after the eight sectors, holds a marker byte that is
+programmed as 00h without inversion and lies outside the code. On a read the marker is taken raw, and the page is
+erased when at least five of its eight bits read 1. An erased page is reported as erased and is not corrected, and its
+buffer holds zeros.
+
+An error at position j (0 to 4199, the power of x) lies in byte 524 - floor(j / 8) of the sector, at bit j mod 8.
+
+Decoding
+~~~~~~~~
+
+The decoder computes the odd syndromes S1, S3, ..., S15 of the received sector (after inversion back). The even ones
+follow by squaring (S2i = Si^2). An inversionless Berlekamp-Massey algorithm reduced to the eight odd steps of a binary
+code gives the error locator lambda(x) of degree L and at most eight. The Chien search then evaluates lambda(alpha^-j)
+for j = 4199 down to 0, and each zero marks an error at position j.
+
+A sector is uncorrectable when L is above 8, or when the number of roots found in positions 0 to 4199 differs from L.
+An uncorrectable sector is left unchanged in the buffer. Up to eight errors are always corrected. Beyond eight errors
+the failure is detected with high probability but not with certainty, because a pattern of nine or more errors that
+lies within distance eight of another codeword is decoded to that codeword. For random nine-error patterns this happens
+roughly once in ten million sectors.
+
+Decoder pipeline
+~~~~~~~~~~~~~~~~
+
+The decoder consists of one syndrome unit per channel (u_syn0, u_syn1), one key equation solver shared by both channels
+(bch_kes) and one Chien search (bch_chien), each joined to the next by a valid/ready handshake.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edges
+   * - Unit
      - Work
-   * - E0 to E1
-     - Copies' request registers through the request voter and the engine's decode to the wrapper's input registers (up to
-       2 mm of wire)
-   * - E1 to E2
-     - Input registers to the macro pins. The macro samples at E2.
-   * - E2 to E3
-     - Macro read into the wrapper's output register
-   * - E3 to E4
-     - Entry select and SEC-DED correction into three result registers, one for each copy
-   * - E4 to E5
-     - Each result register to its copy's input register (up to 2 mm of wire)
+     - Latency
+   * - bch_syn
+     - Horner step per byte for the eight odd syndromes, one byte per cycle at most
+     - Syndromes valid in the cycle after the sector's last byte
+   * - bch_kes
+     - Berlekamp-Massey with two general GF(2^13) multipliers, 18 cycles for each of the eight steps
+     - 146 cycles from syn_valid to loc_valid, or 2 cycles when all syndromes are zero
+   * - bch_chien
+     - CHIEN_PAR positions per cycle, with a second locator register
+     - Up to ceil(4200 / CHIEN_PAR) search cycles, then 4 cycles to res_valid
 
-An assertion in the engine checks the five cycles on every lookup. A write is a read-modify-write of the whole word with
-fresh check bits. A word found with a single-bit error is written back corrected before the request completes. A
-read-modify-write that finds a double-bit error writes nothing, completes flagged uncorrectable and latches the word's
-address, so a write never covers a second error with fresh check bits.
+A syndrome unit accumulates a sector while its previous syndromes wait in an output register. The solver takes a
+channel's syndromes when it is idle, alternating between the channels when both wait, and reads them from that output
+register during the whole solution. It asserts syn_ready when the locator is complete, which frees the output register.
+The output register must be free before the channel completes its next sector, which holds as long as the solver keeps
+up with both channels (146 cycles per sector against a sector every 525 cycles). A sector whose syndromes are all zero
+is passed on with lambda(x) = 1 and degree 0 without running the algorithm.
+
+The Chien search loads the next locator into a second register while a search runs, and the next search starts in the
+cycle after the last group of positions of the current one. The search of a sector stops once it has found as many
+roots as the locator's degree. A locator of degree 0, or one flagged as failed, takes one evaluation cycle. A finished
+sector leaves through a result register. While that register is still occupied, the whole search pipeline waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Meaning
+   * - res_count
+     - Roots found, which is the number of corrected bits when res_fail is 0
+   * - res_fail
+     - Locator degree above 8, or roots found differ from the degree
+   * - res_pos[0..7]
+     - Error positions in descending order, slots from res_count on are zero
+   * - res_tag
+     - {channel, buffer, sector} of the sector
+
+Throughput
+~~~~~~~~~~
+
+Each channel delivers a byte every second cycle, so with both channels reading, a sector arrives every 525 cycles on
+average. At CHIEN_PAR = 8 a search that runs to position 0 takes 525 cycles, so the search keeps pace with two
+channels even when no search stops early, for example on a page of uncorrectable sectors. With eight random errors per
+sector the search stops after about 475 cycles on average. The syndrome units and the solver have ample margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CHIEN_PAR
+     - Full search (cycles)
+     - Eight random errors (cycles per sector)
+   * - 8
+     - 525
+     - about 475
+   * - 12
+     - 350
+     - about 317
+   * - 16
+     - 263
+     - about 240
+
+Soft reset
+~~~~~~~~~~
+
+srst_codec clears every valid flag of the three units, so syndromes, locators and results in flight are lost. The units
+accept a new sector in the first cycle after the soft reset falls.
+
+Table engine and checkpoint restore
+-----------------------------------
+
+Table engine
+~~~~~~~~~~~~
+
+The table engine serves one request stream, the 2-of-3 vote of the three controllers' request registers, and the SPI debug port. It owns no SRAM registers itself. Each of the six table macros (u_map0 to u_map3, u_state0, u_state1) sits behind a wrapper that registers every macro input and the macro output, and the engine drives the wrapper inputs combinationally. All wrappers share one row bus and one data bus, and a macro acts only where its enable is set.
+
+The controllers send one request at a time and wait for its response, so the engine never holds more than one operation. A request or debug access that arrives while busy is high is a protocol error, and an assertion in the engine stops simulation on it.
+
+Lookup timing
+^^^^^^^^^^^^^
+
+Every single-word request (TABLE_READ, TABLE_WRITE, TABLE_REBASE) is answered five edges after the edge that sets the request register in the copies (E0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges
+     - work
+   * - E0 to E1
+     - voted request decoded into the target wrapper's enable, read enable and row
+   * - E1 to E2
+     - wrapper input registers to the macro, which samples at E2
+   * - E2 to E3
+     - macro read into the wrapper output register
+   * - E3 to E4
+     - entry select, SEC-DED decode and correction, merge of the new entry, into the three result registers (one per copy) and the write register
+   * - E4 to E5
+     - each result register to its copy's input register; the write register, re-encoded, drives the wrapper inputs
+
+A word that must be written (a write, a rebase, or any word found with one bit in error) is in the wrapper input registers at E5 and in the macro at E6. The copies can set their next request register at E6 at the earliest, so the next access reaches the macro at E8, after the write. The engine's busy output falls at E5. The write-back may move one cycle later and still precede every later access, but not two.
+
+Operations
+^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - word and entry
+     - action
+   * - TABLE_READ
+     - map: word lblock[12:1], entry lblock[0]; state: word pblock[12:2], entry pblock[1:0]
+     - returns the corrected entry (a state entry in bits 13:0, upper bits 0)
+   * - TABLE_WRITE
+     - as TABLE_READ
+     - replaces the entry with req_data (28 bits, or bits 13:0 for state), keeps the rest of the word and re-encodes it; returns the new entry
+   * - TABLE_REBASE
+     - state word at req_index (entry bits ignored)
+     - for each of the four entries whose state is 0 or 1, subtracts 2048 from the count, stopping at 0; bad entries (state 2 and 3) are kept
+   * - TABLE_FORMAT
+     - all 6,144 words
+     - writes data bit 56 (spare) = 1 and every entry 0 in all six macros, one row of all six per cycle, and answers after the last row, about 1,026 cycles after the request
+
+The response flags are the same in the three result registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stored word
+     - flags
+     - write
+   * - clean
+     - none
+     - write and rebase store the new word
+   * - one bit in error
+     - corrected, corrected_evt
+     - the corrected word (with the new entry for a write or rebase) is stored
+   * - two bits in error
+     - uncorrectable, uncorr_evt, uncorr_addr = {macro, row}
+     - nothing is written
+   * - spare bit 0, not uncorrectable
+     - unformatted
+     - a write or rebase stores nothing; a single error is still written back
+
+A word that reads as uncorrectable is never re-encoded by a request, so a second error cannot be covered with fresh check bits. An all-zero word, as MBIST leaves it, is a valid codeword with the spare bit clear and reads as unformatted. Three or more bit errors are outside the code and may be miscorrected.
+
+SEC-DED code
+^^^^^^^^^^^^
+
+Stored bit i is code position i. Position 0 is the even parity of positions 1 to 63, positions 1, 2, 4, 8, 16 and 32 hold the Hamming check bits, and data bits 0 to 56 fill the remaining positions in ascending order. A syndrome of zero with even overall parity is clean, odd overall parity is a single error at the position given by the syndrome (0 meaning bit 0), and a non-zero syndrome with even parity is a double error.
+
+Debug port
+^^^^^^^^^^
+
+Debug accesses come from the register file, and only while the controllers are idle with nothing outstanding. They address a macro (0 to 5) and row directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dbg_op
+     - action
+     - dbg_done
+   * - 0, raw read
+     - returns the stored 64-bit word in dbg_rdata with the decode flags; writes nothing back
+     - 4 cycles after dbg_valid
+   * - 1, write
+     - encodes dbg_wdata (57 data bits) and stores it
+     - 2 cycles after dbg_valid
+   * - 2, flip
+     - reads the stored word, inverts bit dbg_bit without re-encoding and stores it; dbg_rdata holds the word before the flip
+     - 4 cycles after dbg_valid
+   * - 3
+     - treated as a raw read
+     - 4 cycles after dbg_valid
+
+Debug accesses raise no corrected_evt or uncorr_evt, so the table counters count only what requests found and wrote back. A raw read leaves an injected error in place, so a bench can inject, inspect and then look the word up.
+
+Ports of table_engine
+^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - meaning
+   * - clk, rst_n
+     - 1
+     - in
+     - clock, asynchronous active-low reset
+   * - req_valid, req_op, req_table, req_index, req_data
+     - 1, 2, 1, 13, 28
+     - in
+     - voted request, one-cycle pulse in the cycle after E0
+   * - rsp_valid, rsp_data, rsp_corrected, rsp_uncorr, rsp_unformatted
+     - 3, 3 x 28, 3, 3, 3
+     - out
+     - one result register per copy, valid from E4 to E5
+   * - dbg_valid, dbg_op, dbg_macro, dbg_row, dbg_wdata, dbg_bit
+     - 1, 2, 3, 10, 57, 6
+     - in
+     - debug access, one-cycle pulse, fields read in that cycle only
+   * - dbg_done, dbg_rdata, dbg_corrected, dbg_uncorr, dbg_unformatted
+     - 1, 64, 1, 1, 1
+     - out
+     - debug result, held until the next debug access
+   * - corrected_evt, uncorr_evt, uncorr_addr
+     - 1, 1, 13
+     - out
+     - one pulse per word found so by a request; address {macro, row} held until the next uncorrectable word
+   * - busy
+     - 1
+     - out
+     - an operation or its write is in progress
+   * - mem_men, mem_wen, mem_ren, mem_addr, mem_din
+     - 6, 6, 6, 6 x 10, 6 x 64
+     - out
+     - to the wrapper input registers
+   * - mem_dout
+     - 6 x 64
+     - in
+     - from the wrapper output registers
+
+Voting and restore
+~~~~~~~~~~~~~~~~~~
+
+tmr_vote forms the bitwise 2-of-3 of its three inputs and flags each copy that differs from the result. It is combinational.
+
+A copy raises ckpt_req when it has consumed a channel completion and the table response that follows it, and then stalls. It takes no completion and sends nothing until ckpt_clear. Each of the three walk controllers in tmr_restore runs from its own reset (rst_n_copy[k]) and starts when its 2-of-3 vote of the three ckpt_req is 1.
+
+.. list-table:: Walk, in cycles after the vote of ckpt_req is first 1
+   :header-rows: 1
+
+   * - cycle
+     - hold
+     - state_sel
+     - state_load
+     - ckpt_clear
+   * - 1 to 8
+     - 1
+     - 0 to 7
+     - where the copy's word differs from the vote
+     - 0
+   * - 9
+     - 1
+     - 0
+     - 0
+     - 1
+   * - 10
+     - 0
+     - 0
+     - 0
+     - 0
+
+At copy k's boundary, hold, state_sel, the load strobe and ckpt_clear are each the vote of the three controllers' registers, and load_word is the live vote of the three copies' state_word. state_load[k] is the voted load strobe qualified by state_word[k] differing from load_word[k]. An upset in any one controller register, or a controller knocked out of step, is therefore outvoted at every copy, and a controller out of step finishes its own walk alone and returns to idle.
+
+recoveries[k] counts the walks in which copy k loaded at least one word, saturating at 1023, and a write to RECOVERY_COUNTS clears all three through recovery_clear. recovery_evt pulses in the clear cycle of a walk in which any copy loaded a word. walk_active is the voted hold.
+
+.. list-table:: Ports of tmr_restore
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - meaning
+   * - clk, rst_n_copy
+     - 1, 3
+     - in
+     - clock, one asynchronous reset per walk controller and recovery counter
+   * - ckpt_req, state_word
+     - 3, 3 x 32
+     - in
+     - raw from each copy
+   * - hold, state_load, ckpt_clear, state_sel, load_word
+     - 3, 3, 3, 3 x 3, 3 x 32
+     - out
+     - to each copy, voted at its boundary
+   * - recoveries, recovery_evt, walk_active
+     - 3 x 10, 1, 1
+     - out
+     - to the register file
+   * - recovery_clear
+     - 1
+     - in
+     - one-cycle pulse from the register file that clears the three counts
+
+Model results
+~~~~~~~~~~~~~
+
+Two Murphi models were checked before the RTL was written. The message model of the checkpoint protocol (three copies, a fault-free reference copy, the voter, the engine, two channels with completions held until acknowledged, three walk controllers, and one upset of any register at any cycle) found no error in 27,140 states. The cycle model of the lookup pipeline (two map rows in one macro and one state row in another, single and double errors, debug accesses, format and the restore hold) found no error in 807,474 states. With one structure of the plan removed at a time, each model fails, as listed below. The models, and what they leave out, are described in the model folder of the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure removed or changed
+     - failure
+   * - one result register for the three copies
+     - a flipped lookup bit reaches all copies and the voted channel command carries the wrong block
+   * - one walk controller
+     - an upset of its hold or step counter holds or clears all three copies
+   * - load word taken from one copy
+     - the upset copy's word overwrites the others
+   * - walk started by any one copy
+     - one upset copy holds all three
+   * - checkpoint before the table write's response
+     - the response arrives during the walk and is lost
+   * - completion taken at the checkpoint
+     - a second command is sent to a busy channel
+   * - debug access admitted during a walk
+     - the access is still in the pipeline when the next lookup arrives
+   * - read-modify-write over a double error
+     - a corrupt word is re-encoded and accepted
+   * - write-back two cycles later
+     - the earliest next request meets the engine busy
+
+The rules that follow from the models are these. A copy stalls at its checkpoint. ckpt_req rises only after the response to the completion's table write. The copies' completion entry registers keep sampling during a walk and are not cleared by ckpt_clear, so a completion that arrives in the middle of a walk is taken after it. SPI table accesses, and with them table error injection, are admitted only while the controllers are idle, not while they are held for a walk, and a host command and a table access cannot start in the same cycle because both arrive through the serial port one frame at a time.
+
+The completion held in the page-buffer controller is a single register that feeds all three copies. An upset there reaches every copy alike and is not masked by the vote. A state upset after a command's last checkpoint stays in that copy, outvoted, until the first checkpoint of the next command.
 
 TMR and roll-forward recovery
 -----------------------------
@@ -198,6 +742,213 @@ walk is taken afterwards.
 
 Synthesis is told to keep every register, because the three reset synchronizers, walk controllers and per-copy input
 registers each have equal inputs and would otherwise be merged into one.
+
+Flash-translation controller
+----------------------------
+
+The flash-translation controller (``ftl_ctrl``) runs the host commands. It
+looks up and updates the map and state tables through the table engine, sends
+page commands to the two channel sequencers and consumes the slot completions
+that the page-buffer controller holds. Three copies (``u_ftl0`` to
+``u_ftl2``) run in lockstep from the same inputs, and every output is
+majority-voted at the top. Every output comes straight from a register, except
+``state_word``, which is a multiplexer of the state registers, and
+``scan_out``, which is tied low until the scan chain is stitched.
+
+Command flow
+~~~~~~~~~~~~
+
+A host command is taken when ``host_valid`` pulses while ``busy`` is low. The
+controller stores the opcode, the first logical block L and the count N, raises
+``busy``, lowers ``idle``, clears ``pages_done`` and, for a scrub, clears
+``worst_errors`` and ``worst_lblock``. A command that arrives while ``busy`` is
+high is ignored.
+
+Record, playback and scrub first check their arguments. L must be even, N at
+least 1, and the last logical block, L + 2 * ((N - 1) / 128) + 1 for N > 1,
+at most 8191. Erase requires N at least 1 and L + N - 1 at most 8191. A
+failed check, or an unknown opcode, ends the command at once with
+RESULT_BAD_ARGUMENT. A record then pulses ``rec_go``, with ``rec_pages`` equal
+to N.
+
+Pages are issued in order. Page p uses slot p mod 4, so channel p mod 2, with
+logical block L + 2 * (p / 128) + (p mod 2) and page (p / 2) mod 64 in that
+block. A page waits until its slot is free, and a record page also waits for
+``slot_full`` of its slot. While a page waits, completions on other slots are
+consumed, so both channels stream at once.
+
+* Record, page 0 of a block. The map entry of the logical block is looked up.
+  If it is valid, the old block's state entry is set free with its count kept
+  and the map entry is written invalid. The slot then waits for an allocation
+  (see below), the chosen block is erased on that slot, and on success its
+  state entry becomes used with the count plus one, the map entry becomes
+  valid with 0 pages written, and page 0 is programmed.
+* Record, other pages. The page is programmed into the block of the
+  channel's previous page. It waits while that page's block is still being
+  allocated or erased.
+* Record completion. A successful program writes the map entry with pages
+  written = page + 1 and counts the page in ``pages_done``.
+* Playback and scrub. The map entry is looked up. It must be valid with the
+  page below its pages written, else the command stops with
+  RESULT_NOT_MAPPED. A read is sent with ``ch_play`` set for playback.
+  ``ch_seq`` is set when the channel's next page of the command is the next
+  page of the same block and is written.
+* Read completion. The page is counted in ``pages_done``. ``slot_uncorr``
+  sets RESULT_UNCORRECTABLE unless another result is already set, and the
+  command goes on. A ``slot_maxerr`` above ``worst_errors`` replaces
+  ``worst_errors`` and ``worst_lblock``.
+* Erase. For each logical block from L to L + N - 1 with a valid map entry,
+  the block's state entry is set free with its count kept and the map entry
+  is written invalid. No flash operation is sent.
+* Format. One TABLE_FORMAT request is sent, and ``erase_base`` is cleared
+  when it completes.
+
+A command stops issuing pages at the first stopping cause, waits for every
+outstanding slot to complete, then pulses ``cmd_done``, lowers ``busy`` and
+copies the result to ``result``. ``idle`` rises with it unless a rebase is due.
+
+Allocation
+~~~~~~~~~~
+
+An allocation serves one slot at a time. It looks up the 4096 state entries
+of the slot's channel, indices c * 4096 to c * 4096 + 4095, one request at a
+time, and keeps the free entry with the lowest count. A later entry replaces
+the kept one only with a strictly lower count, so the lowest block number wins
+a tie. A lookup takes six cycles, so an allocation takes about 24,600 cycles.
+Completions and ready pages take priority between lookups, and the scan's
+progress is part of the checkpoint state. When no entry is free the command
+stops with RESULT_NO_FREE.
+
+Bad blocks
+~~~~~~~~~~
+
+A failed erase marks the block bad, with its count kept, and the slot is
+allocated again. A failed program marks the block bad, writes the map entry
+invalid, sets ``fail_lblock`` and stops the command with RESULT_PROGRAM_FAIL.
+A later page of the same block that was already sent and succeeds leaves the
+map entry invalid. Bad entries (state 2 or 3) are never allocated and never
+trigger a rebase.
+
+Rebase
+~~~~~~
+
+When an allocation raises a good block's count to 4032 or more, a rebase is
+due. After the command ends, and before ``idle`` rises, the controller sends
+TABLE_REBASE for each of the 2048 state words (index 4 * w, in order), then
+increments ``erase_base``. Table error flags on these responses are not acted
+on. A host command accepted during the rebase raises ``busy`` and starts when
+the rebase is done.
+
+Results
+~~~~~~~
+
+The first stopping cause sets the result. RESULT_UNCORRECTABLE does not stop
+a command and is replaced by a later stopping cause.
+
+=====================  ====  ==============================================================
+Result                 Code  Set when
+=====================  ====  ==============================================================
+RESULT_OK              0     the command completed without a fault
+RESULT_UNFORMATTED     1     a table response is flagged unformatted (stops)
+RESULT_TABLE_ERROR     2     a table response is flagged uncorrectable (stops)
+RESULT_PROGRAM_FAIL    3     a program reports ``slot_fail`` (stops, sets ``fail_lblock``)
+RESULT_NO_FREE         4     an allocation finds no free block (stops)
+RESULT_TIMEOUT         5     any completion reports ``slot_timeout`` (stops, sets ``fail_lblock``)
+RESULT_UNCORRECTABLE   6     a read reports ``slot_uncorr`` (the command goes on)
+RESULT_NOT_MAPPED      7     a page to read is not mapped or not written (stops)
+RESULT_BAD_ARGUMENT    8     the arguments or the opcode are invalid (at once)
+RESULT_ABORTED         9     any completion reports ``slot_abort`` (stops)
+=====================  ====  ==============================================================
+
+========================  ===================================================================
+Output                    Meaning
+========================  ===================================================================
+``busy``                  a command is accepted and has not ended
+``idle``                  no command, no outstanding slot, no table request, no rebase
+``cmd_done``              one-cycle pulse when a command ends
+``result``                result of the last command, held until the next one ends
+``pages_done``            pages completed by the running or last command (0 for erase and format)
+``fail_lblock``           logical block of the last program failure or timeout
+``worst_errors``          largest ``slot_maxerr`` of the reads since the last scrub started
+``worst_lblock``          logical block of that read
+``erase_base``            number of rebases since the last format
+========================  ===================================================================
+
+Checkpoints and the state port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each time a slot completion is consumed, ``slot_ack`` pulses and ``ckpt_req``
+rises in the same cycle. No table request is outstanding then. The controller
+does nothing further until ``ckpt_clear``, which also lowers ``ckpt_req`` and
+clears the intermediate registers (the step of the running job, the job's
+page and block registers and the table response register). The restore walk
+must therefore follow every ``ckpt_req``, and ``ckpt_clear`` must come at
+least three cycles after it, so that the acknowledged ``slot_done`` has fallen
+at the controller's input register. Completions that arrive meanwhile stay
+held in ``slot_done`` and are consumed after the walk. A completion on a slot
+with nothing outstanding is acknowledged with a checkpoint too, and stops a
+running command with RESULT_ABORTED when ``slot_abort`` is set.
+
+While ``hold`` is high the state and intermediate registers keep their values
+except for loads, the pulse outputs stay low, and the slot and table input
+registers keep sampling. Two inputs still act under ``hold``: a host command
+is accepted when ``busy`` is low, because every copy takes it alike, and
+``inj_valid`` still applies. ``state_load`` writes ``load_word`` into word
+``state_sel``. ``inj_valid`` inverts bit ``inj_bit`` of word ``inj_word``. The
+upset shares the read multiplexer of the state port, so in that cycle
+``state_word`` shows word ``inj_word``, any change the controller makes to that
+word in the same cycle is lost, and a load in the same cycle wins.
+
+The state is 212 bits in eight words. Bits not listed read as 0 and ignore
+loads.
+
+====  ======  ==================  ==============================================================
+Word  Bits    Field               Content
+====  ======  ==================  ==============================================================
+0     31:16   next_page           next page to issue (next logical block offset for erase)
+0     15:0    pages_done          output ``pages_done``
+1     31:24   erase_base          output ``erase_base``
+1     23:20   outcome             result of the running command so far
+1     19:16   result              output ``result``
+1     15:0    count               N
+2     31      running             arguments accepted, command in progress
+2     30      idle                output ``idle``
+2     29      busy                output ``busy``
+2     28:26   op                  host opcode
+2     25:13   fail_lblock         output ``fail_lblock``
+2     12:0    lblock              L
+3     30:29   alloc_slot          slot the allocation serves
+3     28      alloc_found         a free entry has been seen
+3     27      alloc_active        allocation scan in progress
+3     26      rebase_pending      rebase due
+3     25      ending              no further pages, waiting for outstanding slots
+3     24:17   slot_state          two bits a slot, slot 3 highest (0 idle, 1 program or read,
+                                  2 erase, 3 waiting for allocation)
+3     16:13   worst_errors        output ``worst_errors``
+3     12:0    worst_lblock        output ``worst_lblock``
+4     23:12   slot 1 block        {die, block} of slot 1 (the channel is the slot's)
+4     11:0    slot 0 block        {die, block} of slot 0
+5     23:12   slot 3 block        {die, block} of slot 3
+5     11:0    slot 2 block        {die, block} of slot 2
+6     23:12   alloc_best          lowest-count free entry so far
+6     11:0    alloc_index         next entry to look up, also the next word of a rebase
+7     11:0    alloc_count         count of alloc_best
+====  ======  ==================  ==============================================================
+
+The page of an outstanding slot is not stored. It is the latest issued page
+with that slot number, next_page minus 1 to 4, because a slot is reused only
+after its completion is consumed. Its logical block and page follow from it
+and L.
+
+Table requests
+~~~~~~~~~~~~~~
+
+One request is outstanding at a time. ``tbl_valid`` is a one-cycle pulse from
+the E0 register, and the next request waits for the response registered at
+E5. The request fields are zero between pulses. A map request's index is the
+logical block, a state request's index the physical block, and a rebase's
+index 4 * w. An assertion in the module checks that every lookup is answered
+at E5.
 
 Clocks
 ------
