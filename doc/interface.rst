@@ -467,7 +467,7 @@ Triple voting and recovery
 --------------------------
 
 Every output of the three controller copies is voted bit by bit. At the end of each flash operation, once no table
-request is outstanding, the copies are held for a checkpoint walk of about ten cycles in which each copy's state is
+request is outstanding, the copies are held for a checkpoint walk of 17 cycles in which each copy's state is
 compared with the vote, word by word, and any copy that differs is overwritten with the voted word. Nothing is executed
 again. ``RECOVERY_COUNTS`` counts the walks in which each copy was restored, and ``IRQ_STATUS`` bit 3 is set. Flash
 operations on either channel go on during a walk, and completions that arrive then are kept until the walk ends.

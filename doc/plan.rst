@@ -731,10 +731,12 @@ again.
 The state of a copy is every register that the next command needs, its output registers included, in eight 32-bit words.
 Registers that hold only intermediate results are cleared at the checkpoint. A checkpoint comes each time a copy has
 consumed a page-slot completion and no table request is outstanding. ``tmr_restore`` then holds all three copies for the
-walk. Each copy presents one word at a time, and each copy's load input is the live vote of the three words, formed at
-that copy's boundary and loaded only where it differs from the copy's own word. The walk's select and load come from
-three walk controllers and are voted at each copy, so an upset in ``tmr_restore`` reaches at most one copy. Eight words
-take about ten cycles.
+walk. Each copy presents one word at a time, and the three words are registered in ``tmr_restore``. In the next cycle
+each copy's load input is the vote of those three registers, and the copy loads it only where it differs from its own
+registered word. The walk's select and load come from three walk controllers and are voted at each copy, so an upset in
+``tmr_restore`` reaches at most one copy. A word takes two cycles, so that no path runs from a copy's select through its
+state multiplexer and the vote back into a copy within one cycle, which would cross the die twice. Eight words and the
+clear take 17 cycles.
 
 Flash operations on both channels go on during a walk. Their completions are levels held per slot until the copies
 acknowledge them, and the saved state holds the context of every outstanding slot, so a completion that arrives during a

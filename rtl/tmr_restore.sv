@@ -16,33 +16,33 @@ module tmr_restore
   output logic             walk_active
 );
 
-  localparam int LAST_LOAD_STEP = STATE_WORDS;
+  localparam int LAST_LOAD_STEP = 2 * STATE_WORDS;
 
   typedef struct packed {
-    logic [3:0] step;
+    logic [4:0] step;
     logic       hold;
     logic [2:0] sel;
     logic       load;
     logic       clear;
   } walk_t;
 
-  // step 0 is idle, 1 to 8 load word step - 1 and 9 clears. any other value returns to idle
-  function automatic walk_t walk_next(logic [3:0] step, logic start);
+  // step 0 is idle. steps 1 to 16 take two cycles a word: the first selects it, so that the three words are
+  // registered here, and the second loads the vote of those registers. step 17 clears, any other value returns to idle
+  function automatic walk_t walk_next(logic [4:0] step, logic start);
     walk_t next;
+    logic [4:0] index;
     next = '0;
-    if (step == 4'd0) begin
-      if (start) begin
-        next.step = 4'd1;
-        next.hold = 1'b1;
-        next.load = 1'b1;
-      end
-    end else if (step < 4'(LAST_LOAD_STEP)) begin
-      next.step = step + 4'd1;
+    if (step == 5'd0) begin
+      next.step = start ? 5'd1 : 5'd0;
+    end else if (step <= 5'(LAST_LOAD_STEP)) begin
+      next.step = step + 5'd1;
+    end
+    index = next.step - 5'd1;
+    if (next.step != 5'd0 && next.step <= 5'(LAST_LOAD_STEP)) begin
       next.hold = 1'b1;
-      next.sel = step[2:0];
-      next.load = 1'b1;
-    end else if (step == 4'(LAST_LOAD_STEP)) begin
-      next.step = step + 4'd1;
+      next.sel = index[3:1];
+      next.load = index[0];
+    end else if (next.step == 5'(LAST_LOAD_STEP + 1)) begin
       next.hold = 1'b1;
       next.clear = 1'b1;
     end
@@ -58,9 +58,9 @@ module tmr_restore
   assign ckpt_vote = majority(ckpt_req[0], ckpt_req[1], ckpt_req[2]);
 
   // the three walk controllers are equal, so they are kept apart by name or synthesis would merge them
-  (* keep *) logic [3:0] step_copy0;
-  (* keep *) logic [3:0] step_copy1;
-  (* keep *) logic [3:0] step_copy2;
+  (* keep *) logic [4:0] step_copy0;
+  (* keep *) logic [4:0] step_copy1;
+  (* keep *) logic [4:0] step_copy2;
   (* keep *) logic       hold_copy0;
   (* keep *) logic       hold_copy1;
   (* keep *) logic       hold_copy2;
@@ -98,7 +98,24 @@ module tmr_restore
     end
   end
 
-  // votes at each copy's boundary, the load word being the live vote of the three words
+  // each copy's word is registered before the vote, so no path runs from a copy's select back into a copy
+  logic [2:0][31:0] word_held;
+  logic [31:0]      word_vote;
+
+  always_ff @(posedge clk) begin
+    word_held <= state_word;
+  end
+
+  vote3 #(
+    .WIDTH (32)
+  ) u_word_vote (
+    .in0   (word_held[0]),
+    .in1   (word_held[1]),
+    .in2   (word_held[2]),
+    .voted (word_vote)
+  );
+
+  // votes at each copy's boundary
   logic [2:0] load_vote;
   logic [2:0] differ;
 
@@ -112,19 +129,11 @@ module tmr_restore
       .voted (state_sel[k])
     );
 
-    vote3 #(
-      .WIDTH (32)
-    ) u_word_vote (
-      .in0   (state_word[0]),
-      .in1   (state_word[1]),
-      .in2   (state_word[2]),
-      .voted (load_word[k])
-    );
-
+    assign load_word[k] = word_vote;
     assign hold[k] = majority(hold_copy0, hold_copy1, hold_copy2);
     assign load_vote[k] = majority(load_copy0, load_copy1, load_copy2);
     assign ckpt_clear[k] = majority(clear_copy0, clear_copy1, clear_copy2);
-    assign state_load[k] = load_vote[k] && state_word[k] != load_word[k];
+    assign state_load[k] = load_vote[k] && word_held[k] != load_word[k];
 
     // recovery count of copy k
     logic       differed;

@@ -116,7 +116,7 @@ module tb_tmr_restore;
     raise = 3'b000;
     cycle = 0;
     held = 0;
-    while (cycle < 16) begin
+    while (cycle < 24) begin
       if (upset_kind == UPSET_RESET && cycle == upset_cycle) begin
         rst_n_copy[upset_controller_index] = 1'b0;
       end else if (cycle == upset_cycle) begin
@@ -126,9 +126,9 @@ module tb_tmr_restore;
       check(hold[0] == hold[1] && hold[0] == hold[2], $sformatf("%s: hold alike at every copy", what));
       check(ckpt_clear[0] == ckpt_clear[1] && ckpt_clear[0] == ckpt_clear[2], $sformatf("%s: clear alike", what));
       if (hold[0]) begin
-        if (held < 8) begin
-          check(state_sel[0] == 3'(held) && state_sel[1] == 3'(held) && state_sel[2] == 3'(held),
-                $sformatf("%s: select %0d in load cycle %0d", what, state_sel[0], held));
+        if (held < 16) begin
+          check(state_sel[0] == 3'(held / 2) && state_sel[1] == 3'(held / 2) && state_sel[2] == 3'(held / 2),
+                $sformatf("%s: select %0d in walk cycle %0d", what, state_sel[0], held));
           check(!ckpt_clear[0], $sformatf("%s: no clear while loading", what));
         end else begin
           check(ckpt_clear[0], $sformatf("%s: clear in the last walk cycle", what));
@@ -152,7 +152,7 @@ module tb_tmr_restore;
       end
       cycle++;
     end
-    check(held == 9, $sformatf("%s: held for %0d cycles, not 9", what, held));
+    check(held == 17, $sformatf("%s: held for %0d cycles, not 17", what, held));
     check(copies_equal(), $sformatf("%s: copies equal after the walk", what));
     check(ckpt_req == 3'b000, $sformatf("%s: checkpoint requests cleared", what));
 
