@@ -1354,6 +1354,7 @@ module ssr_chip (
     .evt_slot        (evt_slot),
     .evt_fail        (evt_fail),
     .evt_timeout     (evt_timeout),
+    .evt_abort       (2'b00),
     .evt_erased      (evt_erased),
     .evt_op          (evt_op),
     .cmd_valid       (ch_valid),

@@ -1,7 +1,6 @@
 package ssr_pkg;
 
   // host commands
-  localparam logic [2:0] HOST_NONE     = 3'd0;
   localparam logic [2:0] HOST_RECORD   = 3'd1;
   localparam logic [2:0] HOST_PLAYBACK = 3'd2;
   localparam logic [2:0] HOST_SCRUB    = 3'd3;
@@ -29,23 +28,13 @@ package ssr_pkg;
   localparam logic TABLE_MAP   = 1'b0;
   localparam logic TABLE_STATE = 1'b1;
 
-  // map entry: valid, pages written, reserved, physical block
-  localparam int MAP_ENTRY_BITS   = 28;
-  localparam int MAP_VALID_BIT    = 27;
-  localparam int MAP_PAGES_LSB    = 20;
-  localparam int MAP_BLOCK_BITS   = 13;
-
-  // state entry: block state and erase count above the base
-  localparam int STATE_ENTRY_BITS = 14;
-  localparam int STATE_COUNT_BITS = 12;
+  // block states
   localparam logic [1:0] BLOCK_FREE = 2'd0;
   localparam logic [1:0] BLOCK_USED = 2'd1;
   localparam logic [1:0] BLOCK_BAD  = 2'd2;
 
   // table words: 57 data bits under (64,57) SEC-DED, bit 56 set by format
-  localparam int WORD_DATA_BITS = 57;
   localparam int WORD_SPARE_BIT = 56;
-  localparam int REBASE_STEP    = 2048;
 
   // channel commands
   localparam logic [1:0] CHANNEL_READ    = 2'd0;
@@ -59,8 +48,6 @@ package ssr_pkg;
   localparam int SECTORS_PER_PAGE    = 8;
   localparam int PAGE_DATA_BYTES     = 4096;
   localparam int MARKER_COLUMN       = 4200;
-  localparam int PAGE_FLASH_BYTES    = 4201;
-  localparam int PAGES_PER_BLOCK     = 64;
 
   // state port of a controller copy
   localparam int STATE_WORDS = 8;

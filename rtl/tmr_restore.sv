@@ -30,14 +30,14 @@ module tmr_restore
   // registered here, and the second loads the vote of those registers. step 17 clears, any other value returns to idle
   function automatic walk_t walk_next(logic [4:0] step, logic start);
     walk_t next;
-    logic [4:0] index;
+    logic [3:0] index;
     next = '0;
     if (step == 5'd0) begin
       next.step = start ? 5'd1 : 5'd0;
     end else if (step <= 5'(LAST_LOAD_STEP)) begin
       next.step = step + 5'd1;
     end
-    index = next.step - 5'd1;
+    index = 4'(next.step - 5'd1);
     if (next.step != 5'd0 && next.step <= 5'(LAST_LOAD_STEP)) begin
       next.hold = 1'b1;
       next.sel = index[3:1];
