@@ -501,8 +501,9 @@ Resets
      - Stops ``pb_clk`` and the playback output at once. Pages waiting for playback are dropped, and a running playback
        ends with result 9.
    * - Channel 0 or 1 (bits 2, 3)
-     - The channel's sequencer returns to idle and releases its chip enables at once, in the middle of a bus cycle if
-       need be. Its queued and running operations end as aborted, and the command that used them ends with result 9.
+     - The channel's sequencer returns to idle at once. A strobe that is low rises, and the chip enables follow one
+       cycle later, so the flash sees its hold times. Queued and running operations end as aborted, and the command that
+       used them ends with result 9.
    * - Codec (bit 4)
      - Clears the decoder. Pages being corrected end as uncorrectable and aborted, and the command ends with result 9.
 

@@ -155,6 +155,179 @@ with both channels one sector every 525 cycles reaches the Chien search. At ``CH
 once it has found as many roots as the locator's degree. Below 8 the decoder falls behind the channels, which is why
 ``CHIEN_PAR`` stays within 8 to 16.
 
+Page buffers, record and playback ports
+---------------------------------------
+
+Page buffers
+~~~~~~~~~~~~
+
+The four 512x64 page buffers hold one 4096-byte page each. Slot ``s`` is buffer ``s`` (``s = 2*ab + channel``), and
+page byte ``b`` lies in word ``b/8``, bits ``8*(b%8)+7 .. 8*(b%8)``. A buffer request made in cycle ``t`` is registered
+in the buffer's wrapper and its read data appear on ``mem_dout`` in cycle ``t+3``. The buffer output holds the last
+word read until the next read of that buffer, and the streams rely on this to keep the next word waiting there.
+
+Each slot is used by one activity at a time, which pbuf_ctrl tracks from the voted channel commands, the sequencer
+events, the page results and ``slot_ack``:
+
+=============== ========================================================= =======================================
+use             entered on                                                left on
+=============== ========================================================= =======================================
+free            reset, completion acknowledged                            record claim, channel command
+filling         the record reaches this slot and the slot is free         4096th byte (full), record reset
+full            4096th record byte written (``slot_full`` rises)          PROGRAM naming the slot
+programming     PROGRAM command                                           program event
+reading         READ command                                              page result and read event both in
+awaiting play   play read decoded                                         its turn in the playback order
+playing         playback of the page starts                               its last byte taken
+=============== ========================================================= =======================================
+
+A slot is free only when it holds no page, has no command outstanding and all its status has been acknowledged.
+An ERASE leaves the use of its slot unchanged, because the controllers erase a block while its page waits full.
+
+Only the two buffers of one channel can be wanted for writing in the same cycle. They share one write data path,
+served in this order:
+
+#. read data from the channel (a packed word is written in the cycle after its eighth byte and never waits),
+#. the write-back of a correction,
+#. a record word, which waits in its register while the FIFO is held.
+
+Reads go to the buffer of the activity that owns it, so they never compete, except that a correction reads a buffer
+that is still receiving the next sectors.
+
+Correction
+^^^^^^^^^^
+
+A correction is an exclusive-or of a 64-bit mask into one buffer word, done as a read-modify-write: the word is read,
+and three cycles later the word exclusive-or the mask is written back. One correction is in progress at a time. It
+does not start while the word is being packed from the channel or written, and it starts over when the word begins
+to be packed before the write-back. A word needs eight bytes, so a word whose first byte arrives after the
+correction's read is still being packed at the write-back. Neither the read data nor the correction is lost. A
+write-back also waits while the channel writes read data into either of its buffers, and while the playback loads a
+byte, because the playback and the correction share one select of the buffer outputs. The word read stays in the
+buffer's output register meanwhile, since no other unit reads a buffer that is being read from the channel.
+
+bch_fix takes one sector result at a time from the Chien search. A sector without failure turns each reported
+position ``pos`` of the data region (``pos >= 104``, sector byte ``524 - pos/8`` below 512) into a mask bit. Positions
+of one word are merged into one request while they follow each other, which they do because the search reports them
+from the top position down. Parity positions are ignored. A failed sector changes nothing and marks the page
+uncorrectable. The results of one read must arrive in sector order, and a result for a slot that is not reading or
+for another sector than the next one is dropped. The page result (``page_valid``) is given when all eight sectors
+have settled and the sequencer's read event for the slot has arrived, with ``page_maxerr`` the largest count of a
+sector without failure.
+
+=================== ======= ================================================================================
+bch_fix event       width   meaning (one-cycle pulses, for the codec counters)
+=================== ======= ================================================================================
+``corrected_evt``   1       a sector with at least one error was corrected
+``corrected_bits``  4       error count of that sector, parity positions included (valid with the pulse)
+``uncorr_evt``      1       a sector was uncorrectable
+``erased_evt``      1       a page was reported with the erased marker
+=================== ======= ================================================================================
+
+Completion
+^^^^^^^^^^
+
+Status is held until ``slot_ack`` and is cleared by it.
+
+================= =================================================== ========================================
+command           ``slot_done`` rises                                 flags
+================= =================================================== ========================================
+ERASE, PROGRAM    at the sequencer event                              ``slot_fail``, ``slot_timeout``
+READ (scrub)      when the page result and the read event are in      ``slot_uncorr``, ``slot_erased``,
+                                                                      ``slot_maxerr``
+READ (play)       when the playback port has taken the page's         as for a scrub read
+                  4096th byte
+READ, timed out   at the read event                                   ``slot_timeout``
+================= =================================================== ========================================
+
+``slot_uncorr`` is not reported for a page whose marker says erased. The sectors of an erased page are corrected as
+they settle, so the few bits that an erased page can read wrongly are cleared in the buffer. A timed-out read
+transfers no data and is not decoded.
+
+Record port
+~~~~~~~~~~~
+
+The record port is source-synchronous on ``rec_clk`` (50 MHz, asynchronous to ``clk``). ``rec_valid`` and
+``rec_data`` are captured in registers at the pads on the rising edge of ``rec_clk`` and written into a 16-entry
+FIFO whose pointers cross to ``clk`` in Gray code.
+
+=============== ====== =========== ==================================================================================
+signal          dir    clock       meaning
+=============== ====== =========== ==================================================================================
+``rec_clk``     in     \-          record clock
+``rec_valid``   in     ``rec_clk`` a byte is offered on this rising edge
+``rec_data``    in     ``rec_clk`` the byte
+``rec_ready``   out    ``rec_clk`` registered: the record is open and the FIFO has at least 8 free entries
+=============== ====== =========== ==================================================================================
+
+A byte offered with ``rec_valid`` high is taken whatever ``rec_ready`` shows. The source must stop within 4
+``rec_clk`` cycles of ``rec_ready`` falling. The capture register, the registered ready and those 4 cycles take at
+most 7 of the 8 entries that ``rec_ready`` keeps in reserve. A byte that arrives while the FIFO is full is dropped and
+pulses ``fifo_overrun_evt`` in ``clk`` once for each byte, through a toggle and a two-register synchronizer, which
+counts every drop while ``rec_clk`` is slower than ``clk``.
+
+A record starts with ``rec_go`` and expects ``rec_pages`` pages. Page ``p`` goes into slot ``p mod 4`` and only into
+a free slot, so the FIFO is held while the slot is still in use. ``slot_full`` rises with the page's 4096th byte and
+falls when a PROGRAM names the slot. ``rec_open`` is high while pages remain, and ``rec_ready`` follows it through a
+synchronizer. Bytes that reach the buffer side while no record is open are dropped, one ``rec_overrun_evt`` pulse
+each. The source therefore sends exactly the pages it announced.
+
+A new ``rec_go`` discards any record page that no PROGRAM has named. A record command that ends early leaves the
+window open until its pages have arrived, the record reset, or the next ``rec_go``.
+
+Playback port
+~~~~~~~~~~~~~
+
+======================== ===== =============================================================================
+signal                   dir   meaning
+======================== ===== =============================================================================
+``pb_clk``               out   ``clk``/2, a toggle register at the pad, running whenever playback is out of reset
+``pb_valid``             out   a byte is on ``pb_data`` for this ``pb_clk`` period
+``pb_data``              out   the byte
+``pb_last``              out   the 4096th byte of a page
+======================== ===== =============================================================================
+
+``pb_data``, ``pb_valid`` and ``pb_last`` are registers at the pads and change in the ``clk`` cycle in which
+``pb_clk`` falls. The sink samples them on the rising edge of ``pb_clk``, half a ``pb_clk`` period later. At most one
+byte is sent per ``pb_clk`` period, and ``pb_valid`` is low in a period without data.
+
+Pages are played in the order of their READ commands with play set. When both channels issue such a command in the
+same cycle, the two are consecutive pages, and the channel 1 page goes first when the two commands name different
+buffers (slots 1 and 2, or 3 and 0). A play read that times out or is aborted leaves the order without being played.
+
+Resets
+~~~~~~
+
+The buffers keep their contents through every reset. Each soft reset is synchronous and active high, and the unit
+accepts work again in the first cycle after the reset falls.
+
+=============== =========================================================== ==============================================
+reset           effect                                                      slots
+=============== =========================================================== ==============================================
+``rst_n``       everything, status included                                 all free
+``srst_rec``    ``fifo_take``, ``rec_open`` and ``rec_ready`` low, the FIFO  the filling page reports ``slot_full`` with
+                emptied on both sides (the ``rec_clk`` side through          ``slot_abort`` at once; with no page filling
+                ``rec_rst_n``, the ``clk`` side then waits three cycles for  and pages remaining, the next page does so as
+                the pointers), the record closed                             soon as its slot is free
+``srst_pb``     playback stops at once: ``pb_clk``, ``pb_valid``,            playing and waiting pages complete at once
+                ``pb_last`` and ``pb_data`` low, the playback order emptied  with ``slot_abort``; play reads still reading
+                                                                             complete with ``slot_abort`` when decoded
+``srst_ch[c]``  channel ``c``'s program stream stops and its packed read     every slot of the channel whose command has
+                data are dropped                                             no sequencer event yet, and every command
+                                                                             issued during the reset, completes at once
+                                                                             with ``slot_abort``
+``srst_codec``  the correction stops and drops its sector results           every read still waiting for its page result
+                                                                             is settled uncorrectable (``slot_uncorr``,
+                                                                             ``slot_maxerr`` 0) and completes at its read
+                                                                             event, or at once if that has arrived
+=============== =========================================================== ==============================================
+
+Only the next page of an interrupted record is reported, because the controllers end the record command at its
+first aborted page. An aborted record page releases its slot when it is acknowledged.
+
+A read cut by a channel reset may leave sectors in the codec. Their results are dropped because the slot is no
+longer reading, and a later read of the same slot expects sector 0 first.
+
 Flash channel sequencers
 ------------------------
 
@@ -335,8 +508,9 @@ Soft reset
 ~~~~~~~~~~
 
 ``srst`` takes effect at the first clock edge at which it is high. The queue and the running command
-are cleared, CE# rises, WE# and RE# go high, the DQ drivers turn off, and no event is sent for the
-commands cleared. ``pbuf_ctrl`` completes their slots as aborted. ``tx_take`` and ``rx_valid`` stay
+are cleared and WE# and RE# go high. CE# rises and the DQ drivers turn off in the same cycle, or one
+cycle later when a strobe was low, so that the flash sees its CE#, CLE, ALE and data hold times after
+the strobe's rising edge. No event is sent for the commands cleared. ``pbuf_ctrl`` completes their slots as aborted. ``tx_take`` and ``rx_valid`` stay
 low during the reset. A command is accepted in the first cycle after ``srst`` falls, and its bus
 activity begins after the eight-cycle recovery. The flash may still be busy or hold an open cache
 sequence, so the sequencer remembers an open sequence through the soft reset and ends it with 3Fh

@@ -152,6 +152,7 @@ module nand_seq
   logic ale_q;
   logic wp_n_q;
   logic [1:0] ce_n_q;
+  logic       ce_release;
   logic [7:0] dq_out_q;
   logic dq_oe_q;
 
@@ -576,11 +577,14 @@ module nand_seq
       dq_out_q <= 8'h00;
       dq_oe_q <= 1'b0;
     end else if (srst) begin
+      // a strobe that is low rises first, and CLE, ALE and data are held for a cycle after it
       we_n_q <= 1'b1;
       re_n_q <= 1'b1;
-      cle_q <= 1'b0;
-      ale_q <= 1'b0;
-      dq_oe_q <= 1'b0;
+      if (we_n_q) begin
+        cle_q <= 1'b0;
+        ale_q <= 1'b0;
+        dq_oe_q <= 1'b0;
+      end
     end else begin
       we_n_q <= !we_launch;
       re_n_q <= !re_launch;
@@ -600,11 +604,22 @@ module nand_seq
     end
   end
 
+  // CE# rises a cycle after a soft reset that caught a strobe low, so the flash sees its hold time
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ce_release <= 1'b0;
+    end else begin
+      ce_release <= srst && !(we_n_q && re_n_q);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ce_n_q <= 2'b11;
-    end else if (srst) begin
-      ce_n_q <= 2'b11;
+    end else if (srst || ce_release) begin
+      if (we_n_q && re_n_q) begin
+        ce_n_q <= 2'b11;
+      end
     end else if (state == ST_IDLE && !init_done) begin
       // reset goes to both dies at once, since it only writes the bus
       ce_n_q <= 2'b00;
