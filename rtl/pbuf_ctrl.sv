@@ -12,6 +12,7 @@ module pbuf_ctrl
   output logic             fifo_take,
   input  logic             rec_go,
   input  logic [15:0]      rec_pages,
+  input  logic             busy,
   output logic             rec_open,
   output logic             rec_overrun_evt,
   input  logic [1:0]       tx_start,
@@ -98,6 +99,7 @@ module pbuf_ctrl
   logic            accept;
   logic            page_end;
   logic            discard;
+  logic            close;
   logic            abort_report;
 
   // program streams
@@ -157,6 +159,9 @@ module pbuf_ctrl
   assign accept = fifo_take && rec_open && filling;
   assign page_end = accept && fill_count == 12'hfff;
   assign discard = srst_rec && filling && !rec_go;
+
+  // a record command that ends early closes its window, and bytes still in flight are dropped as overrun
+  assign close = !busy && pages_left != 16'd0 && !rec_go;
   assign abort_report = abort_pending && available[fill_slot] && !rec_go;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -192,6 +197,11 @@ module pbuf_ctrl
       if (page_end) begin
         pages_left <= pages_left - 16'd1;
         fill_slot <= fill_slot + 2'd1;
+      end
+
+      if (close) begin
+        pages_left <= 16'd0;
+        fill_count <= 12'd0;
       end
 
       // the controllers stop at the first aborted page, so only the next page is reported
@@ -406,6 +416,9 @@ module pbuf_ctrl
           phase[s] <= PHASE_FULL;
           slot_full[s] <= 1'b1;
         end
+        if (close && filling && fill_slot == 2'(s)) begin
+          phase[s] <= PHASE_FREE;
+        end
         if ((discard || abort_report) && fill_slot == 2'(s)) begin
           phase[s] <= PHASE_FREE;
           slot_full[s] <= 1'b1;
@@ -431,9 +444,9 @@ module pbuf_ctrl
             if (cmd_op[C] == CHANNEL_READ) begin
               phase[s] <= PHASE_READ;
               slot_full[s] <= 1'b0;
-              slot_abort[s] <= 1'b0;
               slot_erased[s] <= 1'b0;
               slot_uncorr[s] <= srst_codec;
+              slot_abort[s] <= srst_codec;
               slot_maxerr[s] <= 4'd0;
               page_wait[s] <= !srst_codec;
               play[s] <= push[C];
@@ -477,10 +490,11 @@ module pbuf_ctrl
           slot_maxerr[s] <= page_maxerr;
         end
 
-        // a codec reset settles every page still in decode as uncorrectable
+        // a codec reset settles every page still in decode as uncorrectable and aborted
         if (srst_codec && page_wait[s]) begin
           page_wait[s] <= 1'b0;
           slot_uncorr[s] <= 1'b1;
+          slot_abort[s] <= 1'b1;
           slot_maxerr[s] <= 4'd0;
         end
 
@@ -492,7 +506,7 @@ module pbuf_ctrl
           end else begin
             phase[s] <= PHASE_FREE;
             slot_done[s] <= 1'b1;
-            slot_abort[s] <= play_abort[s];
+            slot_abort[s] <= slot_abort[s] || play_abort[s];
           end
         end
 

@@ -1338,6 +1338,7 @@ module ssr_chip (
     .fifo_take       (fifo_take),
     .rec_go          (rec_go),
     .rec_pages       (rec_pages),
+    .busy            (ftl_busy),
     .rec_open        (rec_open),
     .rec_overrun_evt (rec_overrun_evt),
     .tx_start        (tx_start),

@@ -107,6 +107,7 @@ module tb_pbuf;
     .fifo_take       (fifo_take),
     .rec_go          (rec_go),
     .rec_pages       (rec_pages),
+    .busy            (1'b1),
     .rec_open        (rec_open),
     .rec_overrun_evt (rec_overrun_evt),
     .tx_start        (tx_start),
