@@ -164,8 +164,9 @@ The payload sends one byte on each rising edge of ``rec_clk`` at which ``rec_val
 ``rec_ready`` while a record command is open and its 16-entry input FIFO has at least eight free entries. The source may
 send up to four more bytes after ``rec_ready`` falls. A record command takes exactly its page count times 4,096 bytes.
 Bytes beyond that, and bytes that arrive when the FIFO is full, are dropped and reported as a record overrun
-(``IRQ_STATUS`` bit 6, ``RECORD_STATUS`` bit 0). ``rec_ready`` is 0 while no record is open and while the record path is
-in reset.
+(``IRQ_STATUS`` bit 6, ``RECORD_STATUS`` bit 0). A record command that ends before all its pages have arrived (an error
+or an abort) closes the record: ``rec_ready`` falls, the page being filled is dropped, and bytes still arriving are
+dropped as overrun. ``rec_ready`` is 0 while no record is open and while the record path is in reset.
 
 Playback port
 -------------
