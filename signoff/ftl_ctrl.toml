@@ -26,9 +26,33 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 # Each port faces a top register or voter across up to 2 mm of wire. The budgets and their derivation
 # stand in constraints/ftl_ctrl/ports.sdc.
 [[timing.port]]
+name = ["state_load"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["state_word*"]
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
 name = ["*"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 60
 against = "mean"
+
+# corners, with the pads' Liberty beside the cells', because the bench runs the whole chip around the copies
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
