@@ -23,7 +23,6 @@ ftl_env = DESIGN=ftl_ctrl BUILD=$(FTL) NETLIST=$(FTL)/synth/synth.v MACROS= PADS
 	mkdir -p $(@D)
 	echo "$(SOURCES)" | cmp -s - $@ || echo "$(SOURCES)" > $@
 $(FTL)/synth/sources.txt: SOURCES = $(FTL_SOURCES)
-$(CHIP)/synth/sources.txt: SOURCES = $(CHIP_SOURCES)
 
 $(FTL)/synth/synth.v: $(FTL_SOURCES) $(FTL_SDC) tools/synth.tcl $(FTL)/synth/sources.txt
 	$(call synthesize,ftl_ctrl,$(FTL)/synth,constraints/ftl_ctrl/func.sdc,$(FTL_SOURCES))
@@ -109,6 +108,7 @@ CHIP = build/ssr_chip
 CHIP_SOURCES ?= $(call design_files,ssr_chip)
 CHIP_SDC = $(wildcard constraints/ssr_chip/*.sdc)
 SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+$(CHIP)/synth/sources.txt: SOURCES = $(CHIP_SOURCES)
 
 $(CHIP)/synth/synth.v: $(CHIP_SOURCES) $(CHIP_SDC) tools/synth.tcl $(CHIP)/synth/sources.txt
 	$(call synthesize,ssr_chip,$(CHIP)/synth,constraints/ssr_chip/func.sdc,$(CHIP_SOURCES),$(SRAMS),ftl_ctrl)
@@ -175,10 +175,31 @@ layout_image = klayout -zz -r scripts/layout_image.py -rd def_file=$(1) -rd lefs
 runs/ftl_ctrl_placed.png: $(FTL)/6_detail.odb scripts/layout_image.py
 	$(call layout_image,$(FTL)/6_detail.def,$(FTL_LEFS),$@,1000,520) > /dev/null 2>&1
 
+# triplicated registers kept apart in the top's netlists, and a merged set that the check must catch
+.PHONY: check-redundancy check-redundancy-fails
+check-redundancy: $(CHIP)/synth/synth.v
+	for netlist in $< $(wildcard $(CHIP)/5_stitch.v $(CHIP)/6_detail.v); do \
+	  status=0; python3 scripts/check_redundancy.py $$netlist > $(CHIP)/redundancy.log 2>&1 || status=1; \
+	  echo "$$netlist: `tail -1 $(CHIP)/redundancy.log`"; \
+	  [ $$status -eq 0 ] || { grep "^FAIL" $(CHIP)/redundancy.log; exit 1; }; \
+	done
+
+check-redundancy-fails:
+	mkdir -p $(CHIP)
+	! python3 scripts/check_redundancy.py tests/cases/redundancy_merged.v > $(CHIP)/redundancy_bad.log 2>&1
+	grep -m 3 "^FAIL" $(CHIP)/redundancy_bad.log
+
+# the protocol models, outside continuous integration
+.PHONY: model
+model:
+	$(MAKE) -C model
+
 # continuous integration
 # The partition runs through global placement and stitching, with its design checks, equivalence and
-# floorplan check. Each level's constraints are held to their limits by the early sign-off run.
-ci: ci-function ftl-check ftl-equivalence ftl-floorplan-check check-floorplan-fails check-design-fails ci-early
+# floorplan check. Each level's constraints are held to their limits by the early sign-off run, and the
+# top's netlist keeps its triplicated registers apart.
+ci: ci-function ftl-check ftl-equivalence ftl-floorplan-check check-floorplan-fails check-design-fails ci-early \
+  check-redundancy check-redundancy-fails
 
 .PHONY: ci-function ci-early
 ci-function:

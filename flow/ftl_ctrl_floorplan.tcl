@@ -20,10 +20,15 @@ set north [get_ports {tbl_*}]
 set west [get_ports {clk rst_n scan_* host_* hold state_* load_word* ckpt_clear inj_*}]
 set placed [concat $north $west]
 set south [lmap port [get_ports *] { expr {$port in $placed ? [continue] : $port} }]
-set_io_pin_constraint -pin_names [lmap port $north { get_full_name $port }] -region top:*
+
+# The table pins take the middle 72 um of the north edge. u_ftl1 sits below the state macros and reaches
+# band T only through the 80 um channel between them, above its centre. The 77 pins need Metal2 and
+# Metal4 both to fit there.
+set middle [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xCenter]]}]
+set_io_pin_constraint -pin_names [lmap port $north { get_full_name $port }] -region top:[expr {$middle - 36}]-[expr {$middle + 36}]
 set_io_pin_constraint -pin_names [lmap port $south { get_full_name $port }] -region bottom:*
 set_io_pin_constraint -pin_names [lmap port $west { get_full_name $port }] -region left:*
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 1.44 -corner_avoidance 10
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 0.96 -corner_avoidance 10
 
 write_db $::env(BUILD)/1_floorplan.odb
 write_def $::env(BUILD)/1_floorplan.def

@@ -15,6 +15,13 @@ if {$enable eq "NULL"} {
   set enable [odb::dbNet_create $block scan_en]
   $port connect $enable
 }
+# on a die the port is the bond side of its pad, so the flops take the pad's core side
+foreach iterm [$enable getITerms] {
+  set pad [$iterm getInst]
+  if {[[$pad getMaster] isPad] && [$pad findITerm p2c] ne "NULL"} {
+    set enable [[$pad findITerm p2c] getNet]
+  }
+}
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]

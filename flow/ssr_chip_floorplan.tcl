@@ -144,6 +144,11 @@ set middle [expr {($left + $right) / 2}]
 put u_state0 [expr {$middle - 40 - $wide}] $row_b MX
 put u_state1 [expr {$middle + 40}] $row_b MX
 
+# The 80 um channel between the state macros carries u_ftl1's table nets up to band T, so it is kept for
+# buffers like the channels of rows A and C.
+set channel [keep_out [expr {$middle - 40}] $row_b [expr {$middle + 40}] [expr {$row_b + $tall}]]
+$channel setSoft
+
 lassign [size_of u_ftl0] ftl_wide ftl_tall
 set ftl_y [expr {$row_b + ($tall - $ftl_tall) / 2}]
 set west_gap [expr {$middle - 40 - $wide - $left}]
