@@ -52,7 +52,7 @@ module nand_seq
   output logic wp_n,
   output logic [1:0] ce_n,
   output logic [7:0] dq_out,
-  output logic dq_oe,
+  output logic [7:0] dq_oe,
   input  logic [7:0] dq_in,
   input  logic rb_n
 );
@@ -154,7 +154,8 @@ module nand_seq
   logic [1:0] ce_n_q;
   logic       ce_release;
   logic [7:0] dq_out_q;
-  logic dq_oe_q;
+  // one output enable for each DQ pad, so that each register sits beside its pad
+  logic [7:0] dq_oe_q;
 
   logic we_launch;
   logic re_launch;
@@ -575,7 +576,7 @@ module nand_seq
       cle_q <= 1'b0;
       ale_q <= 1'b0;
       dq_out_q <= 8'h00;
-      dq_oe_q <= 1'b0;
+      dq_oe_q <= 8'h00;
     end else if (srst) begin
       // a strobe that is low rises first, and CLE, ALE and data are held for a cycle after it
       we_n_q <= 1'b1;
@@ -583,7 +584,7 @@ module nand_seq
       if (we_n_q) begin
         cle_q <= 1'b0;
         ale_q <= 1'b0;
-        dq_oe_q <= 1'b0;
+        dq_oe_q <= 8'h00;
       end
     end else begin
       we_n_q <= !we_launch;
@@ -592,13 +593,13 @@ module nand_seq
         cle_q <= launch_cle;
         ale_q <= launch_ale;
         dq_out_q <= launch_byte;
-        dq_oe_q <= 1'b1;
+        dq_oe_q <= 8'hff;
       end else if (we_n_q) begin
         // one cycle after the WE# rise, which covers the CLE, ALE and data hold
         cle_q <= 1'b0;
         ale_q <= 1'b0;
         if (!bus_write_state) begin
-          dq_oe_q <= 1'b0;
+          dq_oe_q <= 8'h00;
         end
       end
     end
@@ -652,7 +653,7 @@ module nand_seq
   assign dq_out = dq_out_q;
   assign ce_n = ce_n_q | {2{test_mode}};
   assign wp_n = wp_n_q & ~test_mode;
-  assign dq_oe = dq_oe_q & ~test_mode;
+  assign dq_oe = dq_oe_q & ~{8{test_mode}};
 
   // read capture, a two-cycle path from the RE# clock
   always_ff @(posedge clk or negedge rst_n) begin

@@ -66,7 +66,7 @@ module ssr_chip (
   logic       nand0_we_n_core;
   logic       nand0_wp_n_core;
   logic [7:0] nand0_dq_out_core;
-  logic       nand0_dq_oe_core;
+  logic [7:0] nand0_dq_oe_core;
   logic [7:0] nand0_dq_in_core;
   logic       nand1_rb_n_core;
   logic       nand1_re_n_core;
@@ -76,7 +76,7 @@ module ssr_chip (
   logic       nand1_we_n_core;
   logic       nand1_wp_n_core;
   logic [7:0] nand1_dq_out_core;
-  logic       nand1_dq_oe_core;
+  logic [7:0] nand1_dq_oe_core;
   logic [7:0] nand1_dq_in_core;
 
   // scan chain tails, stitched by the scan insertion
@@ -1576,56 +1576,56 @@ module ssr_chip (
   sg13g2_IOPadInOut16mA u_pad_nand0_dq_0 (
     .pad    (nand0_dq[0]),
     .c2p    (nand0_dq_out_core[0]),
-    .c2p_en (nand0_dq_oe_core),
+    .c2p_en (nand0_dq_oe_core[0]),
     .p2c    (nand0_dq_in_core[0])
   );
 
   sg13g2_IOPadInOut16mA u_pad_nand0_dq_1 (
     .pad    (nand0_dq[1]),
     .c2p    (nand0_dq_out_core[1]),
-    .c2p_en (nand0_dq_oe_core),
+    .c2p_en (nand0_dq_oe_core[1]),
     .p2c    (nand0_dq_in_core[1])
   );
 
   sg13g2_IOPadInOut16mA u_pad_nand0_dq_2 (
     .pad    (nand0_dq[2]),
     .c2p    (nand0_dq_out_core[2]),
-    .c2p_en (nand0_dq_oe_core),
+    .c2p_en (nand0_dq_oe_core[2]),
     .p2c    (nand0_dq_in_core[2])
   );
 
   sg13g2_IOPadInOut16mA u_pad_nand0_dq_3 (
     .pad    (nand0_dq[3]),
     .c2p    (nand0_dq_out_core[3]),
-    .c2p_en (nand0_dq_oe_core),
+    .c2p_en (nand0_dq_oe_core[3]),
     .p2c    (nand0_dq_in_core[3])
   );
 
   sg13g2_IOPadInOut16mA u_pad_nand0_dq_4 (
     .pad    (nand0_dq[4]),
     .c2p    (nand0_dq_out_core[4]),
-    .c2p_en (nand0_dq_oe_core),
+    .c2p_en (nand0_dq_oe_core[4]),
     .p2c    (nand0_dq_in_core[4])
   );
 
   sg13g2_IOPadInOut16mA u_pad_nand0_dq_5 (
     .pad    (nand0_dq[5]),
     .c2p    (nand0_dq_out_core[5]),
-    .c2p_en (nand0_dq_oe_core),
+    .c2p_en (nand0_dq_oe_core[5]),
     .p2c    (nand0_dq_in_core[5])
   );
 
   sg13g2_IOPadInOut16mA u_pad_nand0_dq_6 (
     .pad    (nand0_dq[6]),
     .c2p    (nand0_dq_out_core[6]),
-    .c2p_en (nand0_dq_oe_core),
+    .c2p_en (nand0_dq_oe_core[6]),
     .p2c    (nand0_dq_in_core[6])
   );
 
   sg13g2_IOPadInOut16mA u_pad_nand0_dq_7 (
     .pad    (nand0_dq[7]),
     .c2p    (nand0_dq_out_core[7]),
-    .c2p_en (nand0_dq_oe_core),
+    .c2p_en (nand0_dq_oe_core[7]),
     .p2c    (nand0_dq_in_core[7])
   );
 
@@ -1678,56 +1678,56 @@ module ssr_chip (
   sg13g2_IOPadInOut16mA u_pad_nand1_dq_0 (
     .pad    (nand1_dq[0]),
     .c2p    (nand1_dq_out_core[0]),
-    .c2p_en (nand1_dq_oe_core),
+    .c2p_en (nand1_dq_oe_core[0]),
     .p2c    (nand1_dq_in_core[0])
   );
 
   sg13g2_IOPadInOut16mA u_pad_nand1_dq_1 (
     .pad    (nand1_dq[1]),
     .c2p    (nand1_dq_out_core[1]),
-    .c2p_en (nand1_dq_oe_core),
+    .c2p_en (nand1_dq_oe_core[1]),
     .p2c    (nand1_dq_in_core[1])
   );
 
   sg13g2_IOPadInOut16mA u_pad_nand1_dq_2 (
     .pad    (nand1_dq[2]),
     .c2p    (nand1_dq_out_core[2]),
-    .c2p_en (nand1_dq_oe_core),
+    .c2p_en (nand1_dq_oe_core[2]),
     .p2c    (nand1_dq_in_core[2])
   );
 
   sg13g2_IOPadInOut16mA u_pad_nand1_dq_3 (
     .pad    (nand1_dq[3]),
     .c2p    (nand1_dq_out_core[3]),
-    .c2p_en (nand1_dq_oe_core),
+    .c2p_en (nand1_dq_oe_core[3]),
     .p2c    (nand1_dq_in_core[3])
   );
 
   sg13g2_IOPadInOut16mA u_pad_nand1_dq_4 (
     .pad    (nand1_dq[4]),
     .c2p    (nand1_dq_out_core[4]),
-    .c2p_en (nand1_dq_oe_core),
+    .c2p_en (nand1_dq_oe_core[4]),
     .p2c    (nand1_dq_in_core[4])
   );
 
   sg13g2_IOPadInOut16mA u_pad_nand1_dq_5 (
     .pad    (nand1_dq[5]),
     .c2p    (nand1_dq_out_core[5]),
-    .c2p_en (nand1_dq_oe_core),
+    .c2p_en (nand1_dq_oe_core[5]),
     .p2c    (nand1_dq_in_core[5])
   );
 
   sg13g2_IOPadInOut16mA u_pad_nand1_dq_6 (
     .pad    (nand1_dq[6]),
     .c2p    (nand1_dq_out_core[6]),
-    .c2p_en (nand1_dq_oe_core),
+    .c2p_en (nand1_dq_oe_core[6]),
     .p2c    (nand1_dq_in_core[6])
   );
 
   sg13g2_IOPadInOut16mA u_pad_nand1_dq_7 (
     .pad    (nand1_dq[7]),
     .c2p    (nand1_dq_out_core[7]),
-    .c2p_en (nand1_dq_oe_core),
+    .c2p_en (nand1_dq_oe_core[7]),
     .p2c    (nand1_dq_in_core[7])
   );
 

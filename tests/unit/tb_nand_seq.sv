@@ -67,7 +67,7 @@ module tb_nand_seq;
   logic [1:0] wp_n;
   logic [1:0][1:0] ce_n;
   logic [1:0][7:0] dq_out;
-  logic [1:0] dq_oe;
+  logic [1:0][7:0] dq_oe;
   logic [1:0][7:0] dq_in;
   logic [1:0][7:0] dq_flash;
   logic [1:0] dq_flash_oe;
@@ -163,13 +163,13 @@ module tb_nand_seq;
       .wp_n        (wp_n[c]),
       .ce_n        (ce_n[c]),
       .dq_host     (dq_out[c]),
-      .dq_host_oe  (dq_oe[c]),
+      .dq_host_oe  (dq_oe[c][0]),
       .dq_flash    (dq_flash[c]),
       .dq_flash_oe (dq_flash_oe[c]),
       .rb_n        (rb_n[c])
     );
 
-    assign dq_in[c] = dq_oe[c] ? dq_out[c] : (dq_flash_oe[c] ? dq_flash[c] : 8'h3c);
+    assign dq_in[c] = dq_oe[c][0] ? dq_out[c] : (dq_flash_oe[c] ? dq_flash[c] : 8'h3c);
 
     // program byte source, optionally with gaps
     always_comb begin
@@ -218,7 +218,7 @@ module tb_nand_seq;
     // pads in test mode
     always @(posedge clk) begin
       if (test_mode) begin
-        check(ce_n[c] == 2'b11 && wp_n[c] == 1'b0 && dq_oe[c] == 1'b0, $sformatf("channel %0d: pads not safe in test mode", c));
+        check(ce_n[c] == 2'b11 && wp_n[c] == 1'b0 && dq_oe[c] == 8'h00, $sformatf("channel %0d: pads not safe in test mode", c));
       end
     end
   end
@@ -522,7 +522,7 @@ module tb_nand_seq;
     @(negedge clk);
     check(re_n[1] && we_n[1], "channel 1 strobes not high after soft reset");
     @(negedge clk);
-    check(ce_n[1] == 2'b11 && re_n[1] && we_n[1] && !dq_oe[1], "channel 1 bus not idle after soft reset");
+    check(ce_n[1] == 2'b11 && re_n[1] && we_n[1] && dq_oe[1] == 8'h00, "channel 1 bus not idle after soft reset");
     srst[1] = 1'b0;
     clear_read();
     issue(1, CHANNEL_READ, 1, 0, 9, 0, 0);
