@@ -63,20 +63,19 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/page_data.hex",
-      "tests/cases/page_image.hex",
-      "tests/cases/secded.hex"
+      "tests/cases"
     ],
     "seconds": 40,
     "instance": "dut.u_ftl0",
     "plusargs": [
       "+test=smoke",
-      "+test=workload",
-      "+test=mbist +macro_fault=u_state1",
-      "+test=tmr",
+      "+test=workload +seed=1",
+      "+test=mbist +macro_fault=u_state1 +macro_fault_row=700 +macro_fault_bit=37 +macro_fault_from=2",
+      "+test=mbist +macro_fault=u_pbuf1a +macro_fault_row=300 +macro_fault_bit=5 +macro_fault_value=0 +macro_fault_from=2",
+      "+test=tmr +seed=1",
       "+test=tables",
-      "+test=resets",
-      "+test=errors"
+      "+test=resets +seed=2",
+      "+test=errors +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -9,9 +9,11 @@ gds = "build/ssr_chip/final.gds"
 # memories and the hardened controller
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "ftl_ctrl"
