@@ -898,6 +898,8 @@ module ftl_ctrl_tb;
     end
     state_entry[8000] = block_state(BLOCK_BAD, 3000);
     state_entry[8001] = block_state(BLOCK_USED, 2100);
+    // a block marked bad early must not hold the base back
+    state_entry[7] = block_state(BLOCK_BAD, 3);
     rebase_words = 0;
     start(HOST_RECORD, 40, 2);
     wait_done("record into a worn channel", RESULT_OK);
@@ -921,6 +923,7 @@ module ftl_ctrl_tb;
     check(state_entry[4096] == block_state(BLOCK_USED, 1984), "rebase: allocated block");
     check(state_entry[5000] == block_state(BLOCK_FREE, 1983), "rebase: free block");
     check(state_entry[8000] == block_state(BLOCK_BAD, 3000), "rebase: bad block changed");
+    check(state_entry[7] == block_state(BLOCK_BAD, 3), "rebase: early bad block changed");
     check(state_entry[8001] == block_state(BLOCK_USED, 52), "rebase: used block");
     check(state_entry[100] == block_state(BLOCK_FREE, 0), "rebase: low count not stopped at 0");
 
