@@ -189,7 +189,7 @@ module ftl_ctrl
   state_t          state_q;
   state_t          next;
   state_t          state_d;
-  logic [255:0]    state_bits;
+  logic [7:0][31:0] state_words;
   logic [2:0]      port_sel;
   logic [31:0]     port_word;
   logic [31:0]     write_word;
@@ -294,7 +294,7 @@ module ftl_ctrl
   logic            done_d;
   logic            rec_go_d;
 
-  assign state_bits = state_q;
+  assign state_words = state_q;
   assign blocks = {state_q.block_high, state_q.block_low};
 
   assign rsp_mapped = rsp_high_q[7];
@@ -795,17 +795,20 @@ module ftl_ctrl
   // an upset shares the port's read mux to save a flip gate on every state bit, so for that cycle
   // state_word shows word inj_word and the machine's own change to that word is dropped
   assign port_sel = (inj_valid && !state_load) ? inj_word : state_sel;
-  assign port_word = state_bits[{port_sel, 5'd0} +: 32];
+  assign port_word = state_words[port_sel];
   assign write_word = state_load ? load_word : (port_word ^ (32'd1 << inj_bit));
   assign state_word = port_word;
 
+  // a word select per word, since a variable part-select on the whole state read differently in one tool
   always_comb begin
-    logic [255:0] bits;
-    bits = next;
-    if (state_load || inj_valid) begin
-      bits[{port_sel, 5'd0} +: 32] = write_word;
+    logic [7:0][31:0] words;
+    words = next;
+    for (int word = 0; word < STATE_WORDS; word++) begin
+      if ((state_load || inj_valid) && port_sel == 3'(word)) begin
+        words[word] = write_word;
+      end
     end
-    state_d = bits;
+    state_d = words;
     state_d.zero7 = '0;
     state_d.zero6 = '0;
     state_d.zero5 = '0;
