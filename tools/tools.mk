@@ -27,3 +27,35 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
   cp -r $(8) $(2)/in/st && \
   sed -e "s|TOP|$(1)|g" -e "s|LIBS|$(call quoted,$(5))|" -e "s|CLOCKS|$(call quoted,$(6))|" tools/eqcheck_job.yaml > $(2)/job.yaml && \
   $(call prove,$(2))
+
+# $(call stream,DEF,LEFS,CELL_GDS,TOP,GDS,LOG): the routed DEF with the kit's drawn cells, by KLayout
+stream = klayout -zz -r scripts/def_to_gds.py -rd def_file=$(1) -rd lefs="$(2)" -rd cell_gds="$(3)" \
+  -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd top=$(4) -rd gds=$(5) > $(6) 2>&1 || { tail -30 $(6); exit 1; }
+
+# $(call simulate,FILE_LIST,TOP,LOG,PLUSARGS): compiles and runs at once, with the cells' timing
+# paths on, so that an SDF file named by the bench can annotate them
+simulate = command -v poppy > /dev/null || { echo "poppy is not on PATH"; exit 1; }; \
+  poppy sim -f $(1) --top $(2) $(4) > $(3) 2>&1
+
+# $(call simulate_untimed,FILE_LIST,TOP,LOG,PLUSARGS): the same in zero delay, which lets a netlist start from X
+simulate_untimed = command -v poppy > /dev/null || { echo "poppy is not on PATH"; exit 1; }; \
+  poppy sim -nospecify -f $(1) --top $(2) $(4) > $(3) 2>&1
+
+# the kit's own KLayout scripts, which want its technology and PDK set
+kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+kit_scripts = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+
+# $(call seal_ring,WIDTH,HEIGHT,IN_GDS,OUT_GDS,LOG): the kit's seal ring around a die of that size, in um
+seal_ring = $(kit_klayout) -r $(kit_scripts)/sealring.py -rd width=$(1) -rd height=$(2) -rd input=$(3) \
+  -rd output=$(4) > $(5) 2>&1 || { tail -30 $(5); exit 1; }
+
+# $(call metal_fill,IN_GDS,OUT_GDS,LOG): the kit's metal fill inside the seal ring, without Activ and GatPoly
+metal_fill = $(kit_klayout) -r $(kit_scripts)/filler.py -rd no_activ -rd output_file=$(2) $(1) > $(3) 2>&1 \
+  || { tail -30 $(3); exit 1; }
+
+# $(call tile_fill,IN_GDS,OUT_GDS,LOG): Activ and GatPoly tiles outside the cells
+tile_fill = klayout -zz -r scripts/fill_tiles.py -rd input=$(1) -rd output=$(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+
+# $(call density,GDS,TOP,FOLDER,LOG): the kit's density rules alone
+density = python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(1) --topcell=$(2) \
+  --run_dir=$(3) --density_only --density_thr=$(THREADS) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
