@@ -147,7 +147,7 @@ Minor
    * - R15
      - Scan shift drove random NAND commands to a fitted flash stack.
      - ``test_mode`` forces every ``CE#`` high, ``WP#`` low and the DQ drivers off.
-     - The scan shift simulation checks those pads (not written yet).
+     - ``make scan-shift`` checks those pads throughout a shift of all three chains.
    * - R16
      - Erased pages never decode, since an all-ones sector has non-zero syndromes.
      - Data and parity are inverted on the flash, so an erased page reads as all zeros.
