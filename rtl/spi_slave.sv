@@ -4,6 +4,7 @@ module spi_slave (
   input  logic        spi_mosi,
   output logic        spi_miso,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clk,
   input  logic        rst_n_clk,
   output logic        reg_wr,
@@ -38,8 +39,9 @@ module spi_slave (
   logic [31:0] rdata_hold;
 
   // frame logic
-  // spi_sck runs only inside a frame, so the frame registers clear asynchronously and need no synchronizer
-  assign frame_rst_n = rst_n & ~spi_cs_n;
+  // spi_sck runs only inside a frame, so the frame registers clear asynchronously and need no synchronizer.
+  // in test mode only rst_n clears them, so that scan shifts through them whatever spi_cs_n holds
+  assign frame_rst_n = rst_n & (~spi_cs_n | test_mode);
 
   always_ff @(posedge spi_sck or negedge frame_rst_n) begin
     if (!frame_rst_n) begin

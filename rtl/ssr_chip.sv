@@ -158,13 +158,13 @@ module ssr_chip (
     .voted (core_rst_n)
   );
 
-  // the record soft reset also clears the rec_clk side
+  // the record soft reset also clears the rec_clk side, except in test mode, where its register is on a scan chain
   logic srst_rec;
   logic srst_pb;
   logic [1:0] srst_ch;
   logic srst_codec;
 
-  assign rec_reset_in_n = rst_n_core & ~srst_rec;
+  assign rec_reset_in_n = rst_n_core & (~srst_rec | test_mode_core);
 
   rst_sync u_rst_sync_rec (
     .clk       (rec_clock),
@@ -1436,6 +1436,7 @@ module ssr_chip (
     .spi_mosi  (spi_mosi_core),
     .spi_miso  (spi_miso_core),
     .rst_n     (rst_n_core),
+    .test_mode (test_mode_core),
     .clk       (clk_core),
     .rst_n_clk (core_rst_n),
     .reg_wr    (reg_wr),
