@@ -748,12 +748,31 @@ module ssr_chip_tb;
     wait_irq(2000.0, "scrub");
     last_cycle = cycle;
     $display("FIGURE page_clear_cycles %0d", (last_cycle - first_cycle) / pages);
+    check((last_cycle - first_cycle) / pages <= 4800,
+          $sformatf("page clear takes %0d cycles, more than 4,800", (last_cycle - first_cycle) / pages));
     finish_command(10.0, RESULT_OK, "scrub", status);
     check(int'(status[31:16]) == pages, $sformatf("scrub: pages done %0d", status[31:16]));
     reg_read(SCRUB_WORST, data);
     check(data[3:0] == 4'd8 && data[28:16] <= 13'd1, $sformatf("SCRUB_WORST %08h after eight errors a sector", data));
     expect_reg(CODEC_BITS, 32'hffff_ffff, {16'(pages * 8), 16'(pages * 64)}, "bits corrected in the scrub");
     expect_reg(CODEC_FAILS, 32'hffff_ffff, 32'h0, "no uncorrectable sector in the scrub");
+
+    // rows 0 and 128 of the second map macro differ in one address bit, and the fourth macro is read last
+    step("records in the second and fourth map macros, two of them one row address bit apart");
+    flash_errors(0, 0);
+    flash_times(3000.0, 20000.0, 40000.0);
+    begin
+      int far_blocks [3] = '{2048, 2304, 7000};
+      for (int index = 0; index < 3; index++) begin
+        feed_pages(index + 1, 1);
+        run_command(RECORD, far_blocks[index], 1, 1000.0, RESULT_OK, "record in a far map macro");
+      end
+      for (int index = 0; index < 3; index++) begin
+        expect_pages(index + 1, 1);
+        run_command(PLAYBACK, far_blocks[index], 1, 1000.0, RESULT_OK, "playback from a far map macro");
+        wait_playback(1, 100.0, "playback from a far map macro");
+      end
+    end
   endtask
 
   // mbist: clean run, refused start, planted fault, tables unformatted after
@@ -1389,7 +1408,7 @@ module ssr_chip_tb;
     flash11.seed = 14 + seed * 4;
     source.seed = 17 + seed;
     case (test)
-      "workload": watchdog_us = 6000.0;
+      "workload": watchdog_us = 8000.0;
       "errors":   watchdog_us = 8000.0;
       "resets":   watchdog_us = 8000.0;
       "tables":   watchdog_us = 6000.0;
@@ -1412,6 +1431,14 @@ module ssr_chip_tb;
       "errors":   test_errors();
       default:    give_up($sformatf("unknown test %s", test));
     endcase
+    // without an injected upset the three copies never disagree, so a fault inside one copy shows here
+    if (test != "tmr") begin
+      logic [31:0] flags;
+      reg_read(VOTE_FLAGS, flags);
+      check(flags[2:0] == 3'b000, $sformatf("VOTE_FLAGS %0b without an upset", flags[2:0]));
+      reg_read(RECOVERY_COUNTS, flags);
+      check(flags == 32'h0, $sformatf("RECOVERY_COUNTS %08h without an upset", flags));
+    end
     check(spi.miso_errors == 0, $sformatf("spi_miso was high outside read data %0d times", spi.miso_errors));
     check(flash00.violations + flash01.violations + flash10.violations + flash11.violations == 0, "flash protocol violations");
     if (errors == 0)
