@@ -111,14 +111,16 @@ Serious
        blocks wrap or saturate at 4,095.
      - When a good block's count reaches 4,032 the base is raised by 2,048 and every count that is not a bad block's drops
        by 2,048, stopping at zero. Bad blocks take no part.
-     - The reference model's rebase test. No bench run reaches 4,032 erases, so the rebase path in RTL is covered only
-       by the controller's unit bench.
+     - The controller's unit bench (``tests/unit/ftl_ctrl_tb.sv``) holds a block marked bad at count 3 through a rebase
+       that another block's count of 4,032 starts, and the table engine's unit bench checks that a rebase leaves bad
+       entries alone. No top-level bench run reaches 4,032 erases.
    * - C5
      - The three reset synchronizers, walk controllers and per-copy input registers have the same inputs, so synthesis
        can merge each set into one register, and equivalence checking still passes.
      - Synthesis keeps every register, and the redundant sets carry names that mark their copy. A project script checks
        the final netlist for all three registers of each set.
-     - The redundancy check on the synthesized netlist (not written yet).
+     - ``make check-redundancy`` in CI, on the synthesized, stitched and placed netlists of the top (77 sets of three
+       registers), and ``make check-redundancy-fails`` on a hand-written merged netlist.
 
 Minor
 -----
@@ -143,7 +145,7 @@ Minor
    * - R14
      - A 12-bit saturating erase count stops wear levelling after about five days of recording at 20 MB/s.
      - Counts are relative to a base held in the controllers, rebased at half range (see C4).
-     - The reference model's rebase test and the controller's unit bench.
+     - The controller's unit bench (see C4).
    * - R15
      - Scan shift drove random NAND commands to a fitted flash stack.
      - ``test_mode`` forces every ``CE#`` high, ``WP#`` low and the DQ drivers off.
