@@ -1220,7 +1220,8 @@ pads. Each order runs west to east, or south to north.
      - Pads
    * - South (38)
      - IOVDD, VSS, nand0_rb_n, nand0_re_n, nand0_ce_n[0], nand0_ce_n[1], nand0_cle, nand0_ale, nand0_we_n, nand0_wp_n,
-       nand0_dq[0..7], VDD, VSS, nand1 in the same order (16), VDD, IOVSS
+       nand0_dq[0..7], VDD, VSS, nand1_rb_n, nand1_re_n, nand1_ce_n[0], nand1_ce_n[1], nand1_cle, nand1_ale, nand1_we_n,
+       nand1_wp_n, nand1_dq[0..7], VDD, IOVSS
    * - North (26)
      - IOVDD, VSS, rec_clk, rec_valid, rec_ready, rec_data[7..0], VDD, pb_data[7..0], pb_last, pb_valid, pb_clk, IOVSS
    * - West (11)
