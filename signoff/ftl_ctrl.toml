@@ -56,3 +56,9 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# inputs that the controllers leave unread
+[[allow]]
+what = "unread_input"
+names = ["slot_erased", "tbl_rsp_corrected", "tbl_rsp_data[14]", "tbl_rsp_data[15]", "tbl_rsp_data[16]", "tbl_rsp_data[17]", "tbl_rsp_data[18]", "tbl_rsp_data[19]"]
+reason = "an erased page needs no action of the controllers (the register file counts it from the decoder), a corrected table word is written back by the table engine itself, and bits 19 to 14 of a map entry are reserved and held zero"
