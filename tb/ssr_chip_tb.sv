@@ -1044,18 +1044,19 @@ module ssr_chip_tb;
     check_programmed(4, 2, 0, 2);
 
     step("lookups return entries written over SPI");
+    // the two channels' blocks lie on different dies, so each command must carry its own die
     flash_preload(0, 1, 7 * 64, 3);
-    flash_preload(1, 1, 9 * 64, 5);
-    fields = {1'b1, 1'b1, 7'd1, 7'd0, 13'(4096 + 2048 + 9), 1'b1, 7'd1, 7'd0, 13'(2048 + 7)};
+    flash_preload(1, 0, 9 * 64, 5);
+    fields = {1'b1, 1'b1, 7'd1, 7'd0, 13'(4096 + 9), 1'b1, 7'd1, 7'd0, 13'(2048 + 7)};
     table_access(1, 0, 50, fields, 0, status);
     table_read(4, (2048 + 7) / 4, word, status);
     fields = word_data(word);
     fields[14 * 3 +: 14] = {2'd1, 12'd1};
     table_access(1, 4, (2048 + 7) / 4, fields, 0, status);
-    table_read(5, ((4096 + 2048 + 9) / 4) % 1024, word, status);
+    table_read(5, ((4096 + 9) / 4) % 1024, word, status);
     fields = word_data(word);
     fields[14 * 1 +: 14] = {2'd1, 12'd1};
-    table_access(1, 5, ((4096 + 2048 + 9) / 4) % 1024, fields, 0, status);
+    table_access(1, 5, ((4096 + 9) / 4) % 1024, fields, 0, status);
     sink.clear();
     expect_pages(3, 1);
     expect_pages(5, 1);
@@ -1070,6 +1071,22 @@ module ssr_chip_tb;
       run_command(PLAYBACK, 100, 2, 1000.0, RESULT_OK, "playback over a corrected map word");
       wait_playback(2, 200.0, "playback over a corrected map word");
     end
+
+    step("erase releases the blocks and unmaps them");
+    run_command(ERASE, 100, 2, 200.0, RESULT_OK, "erase of blocks mapped over SPI");
+    begin
+      logic [27:0] erased_map;
+      logic [13:0] erased_state;
+      map_entry(100, erased_map);
+      check(!erased_map[27], $sformatf("map entry of block 100 after erase: %07h", erased_map));
+      map_entry(101, erased_map);
+      check(!erased_map[27], $sformatf("map entry of block 101 after erase: %07h", erased_map));
+      state_entry(2048 + 7, erased_state);
+      check(erased_state == {2'd0, 12'd1}, $sformatf("state of block %0d after erase: %04h", 2048 + 7, erased_state));
+      state_entry(4096 + 9, erased_state);
+      check(erased_state == {2'd0, 12'd1}, $sformatf("state of block %0d after erase: %04h", 4096 + 9, erased_state));
+    end
+    run_command(PLAYBACK, 100, 2, 200.0, RESULT_NOT_MAPPED, "playback of erased blocks");
 
     step("read-modify-write meets a double error: nothing written, address latched");
     reg_write(TABLE_ERROR, 0);
