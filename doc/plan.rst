@@ -1243,9 +1243,11 @@ starts 340 um inside the die edge (140 um, a 180 um pad row and a 20 um gap), so
 784.48 um macros in a row with three 80 um channels (3,378 um).
 
 The core height comes from 53% utilization of cells, partitions and macros. The ten macros cover 2.184 mm2 (six of
-784.48 x 336.46 um and four of 784.48 x 191.34 um), the three partitions about 0.276 mm2 (400 x 230 um each) and the
-top's cells about 0.62 mm2 before synthesis, so the core is 3.080 / 0.53 = 5.81 mm2, or 1,719 um high, and the die about
-4,060 x 2,400 um. The outline is set from the trial synthesis.
+784.48 x 336.46 um and four of 784.48 x 191.34 um). The trial synthesis gave the top's cells 0.500 mm2, and
+``ftl_ctrl`` is 460.8 x 230.6 um (0.319 mm2 for three), wider than the first 400 um because its first netlist placed at
+74% there. That makes 3.003 mm2 and a core of 3.003 / 0.53 = 5.67 mm2, or 1,677 um high. The floorplan keeps 1,716 um
+(454 rows), which leaves room for the buffers that repair and the clock trees add, so the die is 4,060 x 2,396.5 um.
+Placement measures 54% utilization of the core.
 
 .. list-table::
    :header-rows: 1
@@ -1276,8 +1278,8 @@ top's cells about 0.62 mm2 before synthesis, so the core is 3.080 / 0.53 = 5.81 
      - ``nand_seq`` and ``bch_syn`` of each channel under its pads, ``bch_enc`` and ``bch_fix`` between them, the page
        buffers' I/O registers and collars
 
-Band heights include the 40 um halo on each macro's pin edge. The stack is about 1,655 um of the 1,719. The copies are at
-least 200 um apart edge to edge (about 1,000 um here), which a project script checks on the placed design. Each partition
+Band heights include the 40 um halo on each macro's pin edge. The stack is about 1,655 um of the 1,716. The copies are at
+least 200 um apart edge to edge (803 um in the placed design), which a project script checks on the placed design. Each partition
 routes signals on Metal1 to Metal4, carries its grid on Metal5 and TopMetal1, and has its supply pins on TopMetal1.
 
 Power and clock structure
