@@ -62,3 +62,9 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 what = "unread_input"
 names = ["slot_erased", "tbl_rsp_corrected", "tbl_rsp_data[14]", "tbl_rsp_data[15]", "tbl_rsp_data[16]", "tbl_rsp_data[17]", "tbl_rsp_data[18]", "tbl_rsp_data[19]"]
 reason = "an erased page needs no action of the controllers (the register file counts it from the decoder), a corrected table word is written back by the table engine itself, and bits 19 to 14 of a map entry are reserved and held zero"
+
+# the controller's unit bench: three copies with stand-ins for the table engine, the channels and the restore walk
+[[extra_bench]]
+top = "ftl_ctrl_tb"
+files = ["tests/unit/ftl_ctrl_tb.sv"]
+plusargs = ["+seed=1"]

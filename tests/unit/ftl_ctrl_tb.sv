@@ -206,6 +206,21 @@ module ftl_ctrl_tb;
     end
   end
 
+  // request and channel payloads are zero between their pulses
+  always @(negedge clk) begin
+    if (rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        check(tbl_valid_c[k] || {tbl_op_c[k], tbl_table_c[k], tbl_index_c[k], tbl_data_c[k]} == '0,
+              $sformatf("copy %0d: table request payload without a request", k));
+        for (int c = 0; c < 2; c++) begin
+          check(ch_valid_c[k][c] || {ch_op_c[k][c], ch_slot_c[k][c], ch_die_c[k][c], ch_block_c[k][c],
+                                      ch_page_c[k][c], ch_play_c[k][c], ch_seq_c[k][c]} == '0,
+                $sformatf("copy %0d: channel %0d command payload without a command", k, c));
+        end
+      end
+    end
+  end
+
   // table stand-in with sparse entries, a read answers at E5
   logic [27:0] map_entry [8192];
   logic [13:0] state_entry [8192];
@@ -613,6 +628,25 @@ module ftl_ctrl_tb;
   bit walk_busy = 1'b0;
   bit inject_in_walk = 1'b0;
 
+  // the upset and the refused command of the 300-page record, beside the record itself
+  logic upset_armed = 1'b0;
+  logic upset_done = 1'b0;
+
+  initial begin
+    wait (upset_armed);
+    repeat (40000) @(negedge clk);
+    inj_valid = 3'b010;
+    inj_word = 3'd0;
+    inj_bit = 5'd16;
+    @(negedge clk);
+    inj_valid = 3'd0;
+    repeat (10) @(negedge clk);
+    check(busy_v, "record ended early");
+    send(HOST_ERASE, 10, 4);
+    check(rec_pages_v == 16'd300, "command taken while busy");
+    upset_done = 1'b1;
+  end
+
   initial begin
     forever begin
       @(negedge clk);
@@ -789,21 +823,9 @@ module ftl_ctrl_tb;
     erase_fail_block = 700;
 
     // record with an upset in copy 1 and a refused command while busy
-    fork
-      run(HOST_RECORD, 10, 300, RESULT_OK, "record 300 pages");
-      begin
-        repeat (40000) @(negedge clk);
-        inj_valid = 3'b010;
-        inj_word = 3'd0;
-        inj_bit = 5'd16;
-        @(negedge clk);
-        inj_valid = 3'd0;
-        repeat (10) @(negedge clk);
-        check(busy_v, "record ended early");
-        send(HOST_ERASE, 10, 4);
-        check(rec_pages_v == 16'd300, "command taken while busy");
-      end
-    join
+    upset_armed = 1'b1;
+    run(HOST_RECORD, 10, 300, RESULT_OK, "record 300 pages");
+    wait (upset_done);
     check(pages_done_v == 16'd300, "record: pages_done");
     check(map_entry[10] == mapped(300, 64), "record: map of block 10");
     check(map_entry[11] == mapped(4096, 64), "record: map of block 11");
@@ -932,6 +954,15 @@ module ftl_ctrl_tb;
     run(HOST_PLAYBACK, 50, 1, RESULT_TABLE_ERROR, "playback, broken map word");
     map_broken[25] = 1'b0;
 
+    // die 0 of channel 0 used up, so the allocation takes a die 1 block
+    for (int b = 0; b < 2048; b++) begin
+      if (state_entry[b][13:12] == BLOCK_FREE) begin
+        state_entry[b] = block_state(BLOCK_USED, 0);
+      end
+    end
+    run(HOST_RECORD, 200, 1, RESULT_OK, "record on die 1");
+    check(map_entry[200][27] && map_entry[200][12:11] == 2'b01, $sformatf("record on die 1: map entry %07h", map_entry[200]));
+
     // no free block on channel 0
     for (int b = 0; b < 4096; b++) begin
       if (state_entry[b][13:12] == BLOCK_FREE) begin
@@ -945,10 +976,12 @@ module ftl_ctrl_tb;
     $display("lookups %0d, table writes %0d, erases %0d, programs %0d, reads %0d",
              table_reads, table_writes, erase_commands, program_commands, read_commands);
     if (errors == 0) begin
-      $display("ftl_ctrl_tb: PASS (%0d checks)", checks);
+      $display("ftl_ctrl_tb: %0d checks", checks);
+      $display("BENCH PASS");
       $finish;
     end else begin
-      $fatal(1, "ftl_ctrl_tb: FAIL (%0d of %0d checks)", errors, checks);
+      $display("BENCH FAIL %0d of %0d checks", errors, checks);
+      $fatal(1, "ftl_ctrl_tb: %0d of %0d checks failed", errors, checks);
     end
   end
 
