@@ -45,10 +45,26 @@ $(FTL)/5_stitch.odb: $(FTL)/4_place.odb flow/scan_stitch.tcl
 $(FTL)/6_detail.odb: $(FTL)/5_stitch.odb flow/detail_place.tcl
 	$(ftl_env) SDC=constraints/ftl_ctrl/layout.sdc FROM=5_stitch $(call route,flow/detail_place.tcl,$(FTL)/6_detail.log)
 
-$(FTL)/views/ftl_ctrl.lef: $(FTL)/6_detail.odb flow/ftl_ctrl_views.tcl constraints/ftl_ctrl/views.sdc
+$(FTL)/7_clock_tree.odb: $(FTL)/6_detail.odb flow/ftl_ctrl_clock_tree.tcl
+	$(ftl_env) SDC=constraints/ftl_ctrl/layout.sdc FROM=6_detail $(call route,flow/ftl_ctrl_clock_tree.tcl,$(FTL)/7_clock_tree.log)
+
+$(FTL)/8_global_route.odb: $(FTL)/7_clock_tree.odb flow/ftl_ctrl_global_route.tcl
+	$(ftl_env) SDC=constraints/ftl_ctrl/layout.sdc FROM=7_clock_tree $(call route,flow/ftl_ctrl_global_route.tcl,$(FTL)/8_global_route.log)
+
+$(FTL)/9_route.odb: $(FTL)/8_global_route.odb flow/ftl_ctrl_detail_route.tcl
+	$(ftl_env) SDC=constraints/ftl_ctrl/layout.sdc FROM=8_global_route $(call route,flow/ftl_ctrl_detail_route.tcl,$(FTL)/9_route.log)
+
+$(FTL)/final.odb: $(FTL)/9_route.odb flow/ftl_ctrl_finish.tcl
+	$(ftl_env) SDC=constraints/ftl_ctrl/layout.sdc FROM=9_route $(call route,flow/ftl_ctrl_finish.tcl,$(FTL)/10_finish.log)
+
+$(FTL)/final.gds: $(FTL)/final.odb scripts/def_to_gds.py
+	$(call stream,$(FTL)/final.def,$(FTL_LEFS),$(PLATFORM_GDS)/sg13g2_stdcell.gds,ftl_ctrl,$@,$(FTL)/11_gds.log)
+
+# views for the top, each corner in a session of its own
+$(FTL)/views/ftl_ctrl.lef: $(FTL)/final.odb flow/ftl_ctrl_views.tcl constraints/ftl_ctrl/views.sdc
 	for corner in slow typ fast; do \
-	  $(ftl_env) SDC=constraints/ftl_ctrl/views.sdc FROM=6_detail CORNERS=$$corner \
-	    $(call route,flow/ftl_ctrl_views.tcl,$(FTL)/7_views_$$corner.log); \
+	  $(ftl_env) SDC=constraints/ftl_ctrl/views.sdc FROM=final CORNERS=$$corner \
+	    $(call route,flow/ftl_ctrl_views.tcl,$(FTL)/views_$$corner.log); \
 	done
 
 # design checks on the placed partition, one session for each mode
@@ -69,12 +85,22 @@ check-design-fails: $(FTL)/5_stitch.odb flow/check_design.tcl
 	grep -q "supply pin .*/VSS is unconnected" $(FTL)/check_bad.log
 	grep "check failed" $(FTL)/check_bad.log
 
-.PHONY: ftl-synth ftl-place ftl-detail ftl-views
+.PHONY: ftl-synth ftl-place ftl-detail ftl-clock-tree ftl-global-route ftl-route ftl-final ftl-gds ftl-views
 ftl-synth: $(FTL)/synth/synth.v
 ftl-place: $(FTL)/5_stitch.odb
 ftl-detail: $(FTL)/6_detail.odb
+ftl-clock-tree: $(FTL)/7_clock_tree.odb
+ftl-global-route: $(FTL)/8_global_route.odb
+ftl-route: $(FTL)/9_route.odb
+ftl-final: $(FTL)/final.odb
+ftl-gds: $(FTL)/final.gds
 ftl-views: $(FTL)/views/ftl_ctrl.lef
-ftl: ftl-views
+ftl: ftl-views ftl-gds
+
+# the partition's whole sign-off, which takes a while
+.PHONY: ftl-signoff
+ftl-signoff: $(FTL)/final.gds $(FTL)/views/ftl_ctrl.lef
+	signoff run signoff/ftl_ctrl.toml --out build/signoff/ftl_ctrl_full -j $(THREADS)
 
 # equivalence of the stitched partition with its RTL
 STD_SLOW_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -84,6 +110,7 @@ ftl-equivalence: $(FTL)/5_stitch.odb
 
 # floorplan and scan targets
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+PLATFORM_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds
 FTL_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef
 check_floorplan = LEVEL=$(1) DEF=$(2) LEFS="$(3)" CHAINS=$(4) SIGNAL_LAYERS=$(5) EDIT=$(6) \
   openroad -exit scripts/check_floorplan.tcl
@@ -117,7 +144,7 @@ $(CHIP)/synth/synth.v: $(CHIP_SOURCES) $(CHIP_SDC) tools/synth.tcl $(CHIP)/synth
 chip-synth: $(CHIP)/synth/synth.v
 
 chip_env = DESIGN=ssr_chip BUILD=$(CHIP) NETLIST=$(CHIP)/synth/synth.v MACROS="$(SRAMS)" PADS=1 BLOCKS=ftl_ctrl \
-  SIGNAL_LAYERS=Metal2-TopMetal1 PLACE_DENSITY=0.60 \
+  SIGNAL_LAYERS=Metal2-TopMetal1 PLACE_DENSITY=0.38 \
   SCAN_CHAINS="{u_pad_scan_in_0/p2c u_scan_out_gate_0.u_cell/A u_ftl0} {u_pad_scan_in_1/p2c u_scan_out_gate_1.u_cell/A u_ftl1} {u_pad_scan_in_2/p2c u_scan_out_gate_2.u_cell/A u_ftl2}" \
   SCAN_PAIRS="*sync_first* *sync_second* *release_first* *release_second*"
 
@@ -148,10 +175,63 @@ chip-floorplan-check: $(CHIP)/6_detail.odb
 	  || { grep "floorplan check" $(CHIP)/floorplan_check.log; exit 1; }
 	grep -E "utilization|chain lengths|um$$|floorplan check" $(CHIP)/floorplan_check.log
 
-.PHONY: chip-place chip-detail
+# clock trees, against the partition's views
+FTL_VIEW_LIBS = $(foreach corner,slow typ fast,$(FTL)/views/ftl_ctrl_$(corner).lib)
+$(FTL_VIEW_LIBS): $(FTL)/views/ftl_ctrl.lef
+
+$(CHIP)/7_cts.odb: $(CHIP)/6_detail.odb flow/ssr_chip_cts.tcl $(CHIP_SDC) $(FTL_VIEW_LIBS)
+	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=6_detail $(call route,flow/ssr_chip_cts.tcl,$(CHIP)/7_cts.log)
+
+# routing
+$(CHIP)/8_global_route.odb: $(CHIP)/7_cts.odb flow/ssr_chip_global_route.tcl
+	$(chip_env) SDC=constraints/ssr_chip/func.sdc SHIFT_SDC=constraints/ssr_chip/shift.sdc FROM=7_cts \
+	  $(call route,flow/ssr_chip_global_route.tcl,$(CHIP)/8_global_route.log)
+
+$(CHIP)/9_route.odb: $(CHIP)/8_global_route.odb flow/ssr_chip_detail_route.tcl
+	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=8_global_route $(call route,flow/ssr_chip_detail_route.tcl,$(CHIP)/9_route.log)
+
+$(CHIP)/final.odb: $(CHIP)/9_route.odb flow/ssr_chip_finish.tcl
+	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=9_route $(call route,flow/ssr_chip_finish.tcl,$(CHIP)/10_finish.log)
+
+# The die's GDS: the routed DEF with the kit's cells, pads and SRAMs and the partition's GDS, then the seal
+# ring and fill tiles. The kit's own metal fill ran over 40 minutes on this die without ending.
+CHIP_GDS = $(PLATFORM_GDS)/sg13g2_stdcell.gds $(PLATFORM_GDS)/sg13g2_io.gds $(PLATFORM_GDS)/bondpad_70x70.gds \
+  $(foreach sram,$(SRAMS),$(PLATFORM_GDS)/$(sram).gds) $(FTL)/final.gds
+chip_die = $$(awk '/^DIEAREA/ {print $$$(1) / 1000}' $(CHIP)/final.def)
+$(CHIP)/final.gds: $(CHIP)/final.odb $(FTL)/final.gds scripts/def_to_gds.py scripts/fill_tiles.py
+	$(call stream,$(CHIP)/final.def,$(abspath $(CHIP_LEFS)),$(CHIP_GDS),ssr_chip,$(CHIP)/streamed.gds,$(CHIP)/11_stream.log)
+	$(call seal_ring,$(call chip_die,7),$(call chip_die,8),$(CHIP)/streamed.gds,$(CHIP)/sealed.gds,$(CHIP)/12_seal_ring.log)
+	$(call tile_fill,$(CHIP)/sealed.gds,$@,$(CHIP)/13_fill.log)
+	grep "fill tiles" $(CHIP)/13_fill.log
+
+.PHONY: chip-density
+chip-density: $(CHIP)/final.gds
+	$(call density,$(realpath $(CHIP))/final.gds,ssr_chip,$(realpath $(CHIP))/density,$(CHIP)/density.log)
+	grep -E "AFil|GFil|M[1-5]\.|TM[12]\.|violation|Total" $(CHIP)/density.log | tail -30
+
+# skew at the port registers, insertion of each tree, the SRAMs' advance and the partitions' balance
+check_clock_tree = $(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=$(1) PARASITICS=$(2) EDIT=$(3) \
+  $(call route,scripts/check_clock_tree.tcl,$(4))
+.PHONY: chip-clock-check check-clock-tree-fails
+chip-clock-check: $(CHIP)/7_cts.odb scripts/check_clock_tree.tcl
+	$(call check_clock_tree,7_cts,placement,,$(CHIP)/clock_check.log)
+	grep -E "^(clk|rec_clk|spi_sck) |port registers|advance|partition|clock tree check" $(CHIP)/clock_check.log
+
+# the check must fail on an SRAM clocked from a leaf of the register tree
+check-clock-tree-fails: $(CHIP)/7_cts.odb scripts/check_clock_tree.tcl
+	! $(call check_clock_tree,7_cts,placement,tests/cases/clock_tree_bad.tcl,$(CHIP)/clock_bad.log)
+	grep -q "u_map0.u_macro is clocked" $(CHIP)/clock_bad.log
+	grep "clock tree check failed" $(CHIP)/clock_bad.log
+
+.PHONY: chip-place chip-detail chip-cts chip-global-route chip-route chip-final chip-gds
 chip-place: $(CHIP)/5_stitch.odb
 chip-detail: $(CHIP)/6_detail.odb
-chip: chip-detail
+chip-cts: $(CHIP)/7_cts.odb
+chip-global-route: $(CHIP)/8_global_route.odb
+chip-route: $(CHIP)/9_route.odb
+chip-final: $(CHIP)/final.odb
+chip-gds: $(CHIP)/final.gds
+chip: chip-gds
 
 # placed timing at both corners, one session for each mode
 .PHONY: ftl-timing chip-timing
@@ -169,11 +249,27 @@ chip-timing: $(CHIP)/6_detail.odb flow/report_timing.tcl
 	  echo "$$mode: `tr '\n' ' ' < $(CHIP)/timing_$$mode.txt`"; \
 	done
 
+# routed timing on extracted parasitics, one session for each mode
+.PHONY: chip-routed-timing
+chip-routed-timing: $(CHIP)/final.odb flow/report_routed_timing.tcl
+	for mode in func mbist shift; do \
+	  $(chip_env) SDC=constraints/ssr_chip/$$mode.sdc FROM=final MODE=$$mode \
+	    $(call route,flow/report_routed_timing.tcl,$(CHIP)/routed_timing_$$mode.log); \
+	  echo "$$mode: `tr '\n' ' ' < $(CHIP)/routed_timing_$$mode.txt`"; \
+	done
+
+# sign-off timing of the routed top, without the rest of the sign-off, which takes hours
+.PHONY: chip-signoff-timing
+chip-signoff-timing: $(CHIP)/final.odb
+	signoff run signoff/ssr_chip.toml --only slack,clocks,electrical --out build/signoff/ssr_chip_timing -j $(THREADS)
+
 # layout pictures, drawn by KLayout from the placed DEF
 layout_image = klayout -zz -r scripts/layout_image.py -rd def_file=$(1) -rd lefs="$(2)" -rd image=$(3) \
   -rd flow_home=$(FLOW_HOME) -rd width=$(4) -rd height=$(5)
 runs/ftl_ctrl_placed.png: $(FTL)/6_detail.odb scripts/layout_image.py
 	$(call layout_image,$(FTL)/6_detail.def,$(FTL_LEFS),$@,1000,520) > /dev/null 2>&1
+runs/ftl_ctrl_routed.png: $(FTL)/final.odb scripts/layout_image.py
+	$(call layout_image,$(FTL)/final.def,$(FTL_LEFS),$@,1000,520) > /dev/null 2>&1
 
 # triplicated registers kept apart in the top's netlists, and a merged set that the check must catch
 .PHONY: check-redundancy check-redundancy-fails
@@ -204,8 +300,8 @@ ci: ci-function ftl-check ftl-equivalence ftl-floorplan-check check-floorplan-fa
 .PHONY: ci-function ci-early
 ci-function:
 	status=0; \
-	signoff run signoff/ftl_ctrl.toml --only lock,design,bench || status=1; \
-	signoff run signoff/ssr_chip.toml --only lock,design,bench || status=1; \
+	signoff run signoff/ftl_ctrl.toml --only lock,design,bench,coverage,mutants || status=1; \
+	signoff run signoff/ssr_chip.toml --only lock,design,bench,coverage,mutants || status=1; \
 	exit $$status
 
 ci-early: $(FTL)/5_stitch.odb $(CHIP)/synth/synth.v
@@ -222,3 +318,84 @@ chip-check: $(CHIP)/5_stitch.odb flow/check_design.tcl
 	done
 runs/ssr_chip_placed.png: $(CHIP)/6_detail.odb scripts/layout_image.py
 	$(call layout_image,$(CHIP)/6_detail.def,$(CHIP_LEFS),$@,1200,710) > /dev/null 2>&1
+# the routed top before its filler cells, which would cover the rows
+runs/ssr_chip_routed.png: $(CHIP)/9_route.odb scripts/layout_image.py
+	$(call layout_image,$(CHIP)/9_route.def,$(CHIP_LEFS),$@,1200,710) > /dev/null 2>&1
+
+# scan shift and four-state reset simulations
+# The layout may rewrite its netlists at any time, so the simulations run on copies in build/scan.
+SCAN = build/scan
+XPROP = build/xprop
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+SRAM_MODELS = $(foreach sram,$(SRAMS),tb/$(sram).sv)
+# the chip select idles high; SCAN_SPI_CS_N=0 holds it low through the shift
+SCAN_SPI_CS_N ?= 1
+
+$(SCAN)/netlists/ssr_chip_stitch.v: $(CHIP)/5_stitch.odb
+	mkdir -p $(@D) && cp $(CHIP)/5_stitch.v $@
+$(SCAN)/netlists/ftl_ctrl_stitch.v: $(FTL)/5_stitch.odb
+	mkdir -p $(@D) && cp $(FTL)/5_stitch.v $@
+$(SCAN)/netlists/ssr_chip_synth.v: $(CHIP)/synth/synth.v
+	mkdir -p $(@D) && cp $< $@
+$(SCAN)/netlists/ftl_ctrl_synth.v: $(FTL)/synth/synth.v
+	mkdir -p $(@D) && cp $< $@
+
+# $(call need_files,FILES)
+need_files = for file in $(1); do test -f $$file || { echo "$$file not found"; exit 1; }; done
+
+# $(call scan_shift,FOLDER,TOP_NETLIST,PARTITION_NETLIST)
+scan_shift = rm -rf $(1) && mkdir -p $(1) && $(call need_files,$(KIT_MODELS) $(SRAM_MODELS)) && \
+  python3 scripts/scan_trace.py $(2) $(3) $(1) && \
+  printf '%s\n' tests/scan/scan_shift_tb.sv $(2) $(3) $(SRAM_MODELS) $(KIT_MODELS) > $(1)/files.f && \
+  { $(call simulate,$(1)/files.f,scan_shift_tb,$(1)/shift.log,`cat $(1)/lengths.args` +delays=$(1)/clock_to_q.sdf \
+      +spi_cs_n=$(SCAN_SPI_CS_N)); \
+    status=$$?; grep -E "^(chain [0-2]:|flash pins|scan shift:)" $(1)/shift.log; \
+    test $$status -eq 0 && grep -Eq "^scan shift: [1-9][0-9]* passed, 0 failed$$" $(1)/shift.log; }
+
+.PHONY: scan-shift scan-shift-fails
+scan-shift: $(SCAN)/netlists/ssr_chip_stitch.v $(SCAN)/netlists/ftl_ctrl_stitch.v
+	@$(call scan_shift,$(SCAN)/run,$(SCAN)/netlists/ssr_chip_stitch.v,$(SCAN)/netlists/ftl_ctrl_stitch.v)
+
+# a partition flop left out of shift and a flash data driver left on in test mode must both be caught
+scan-shift-fails: $(SCAN)/netlists/ssr_chip_stitch.v $(SCAN)/netlists/ftl_ctrl_stitch.v tests/cases/scan_shift_bad.sed
+	rm -rf $(SCAN)/bad && mkdir -p $(SCAN)/bad
+	for level in ssr_chip ftl_ctrl; do \
+	  sed -f tests/cases/scan_shift_bad.sed $(SCAN)/netlists/$${level}_stitch.v > $(SCAN)/bad/$$level.v; \
+	  ! cmp -s $(SCAN)/netlists/$${level}_stitch.v $(SCAN)/bad/$$level.v || { echo "the case changes nothing in $$level"; exit 1; }; \
+	done
+	@! { $(call scan_shift,$(SCAN)/bad/run,$(SCAN)/bad/ssr_chip.v,$(SCAN)/bad/ftl_ctrl.v); }
+	grep -q "nand0_dq driven in test mode" $(SCAN)/bad/run/shift.log
+	grep "^chain 0: .*FAIL$$" $(SCAN)/bad/run/shift.log
+
+# $(call xprop,FOLDER,FILES)
+xprop = rm -rf $(1) && mkdir -p $(1) && $(call need_files,$(2)) && \
+  printf '%s\n' tests/xprop/xprop_tb.sv $(2) > $(1)/files.f && \
+  { $(call simulate_untimed,$(1)/files.f,xprop_tb,$(1)/xprop.log,); \
+    status=$$?; grep -E "after reset|UNKNOWN|^xprop:" $(1)/xprop.log; \
+    test $$status -eq 0 && grep -Eq "^xprop: [1-9][0-9]* passed, 0 failed$$" $(1)/xprop.log; }
+
+.PHONY: xprop xprop-rtl xprop-netlist xprop-fails
+xprop: xprop-rtl xprop-netlist
+xprop-rtl:
+	@$(call xprop,$(XPROP)/rtl,$(CHIP_SOURCES) $(SRAM_MODELS) $(KIT_MODELS))
+xprop-netlist: $(SCAN)/netlists/ssr_chip_synth.v $(SCAN)/netlists/ftl_ctrl_synth.v
+	@$(call xprop,$(XPROP)/netlist,$^ $(SRAM_MODELS) $(KIT_MODELS))
+
+# a playback strobe register without its reset value must be caught
+xprop-fails: tests/cases/xprop_pb_clk_unreset.sed
+	rm -rf $(XPROP)/bad && mkdir -p $(XPROP)/bad
+	sed -f $< rtl/pb_port.sv > $(XPROP)/bad/pb_port.sv
+	! cmp -s rtl/pb_port.sv $(XPROP)/bad/pb_port.sv || { echo "the case changes nothing in pb_port.sv"; exit 1; }
+	@! { $(call xprop,$(XPROP)/bad/run,$(filter-out rtl/pb_port.sv,$(CHIP_SOURCES)) $(XPROP)/bad/pb_port.sv $(SRAM_MODELS) $(KIT_MODELS)); }
+	grep "^pb_clk: UNKNOWN" $(XPROP)/bad/run/xprop.log
+
+# pad order of the placed top against the specification's table
+.PHONY: check-pad-order check-pad-order-fails
+check-pad-order: $(CHIP)/6_detail.odb
+	python3 scripts/check_pad_order.py doc/plan.rst $(CHIP)/6_detail.def
+
+check-pad-order-fails: $(CHIP)/6_detail.odb
+	! python3 scripts/check_pad_order.py tests/cases/pad_order_swapped.rst $(CHIP)/6_detail.def > $(CHIP)/pad_order_bad.log 2>&1
+	grep -q "west pad 5 is spi_sck, the specification has spi_cs_n" $(CHIP)/pad_order_bad.log

@@ -954,14 +954,15 @@ module ftl_ctrl_tb;
     run(HOST_PLAYBACK, 50, 1, RESULT_TABLE_ERROR, "playback, broken map word");
     map_broken[25] = 1'b0;
 
-    // die 0 of channel 0 used up, so the allocation takes a die 1 block
-    for (int b = 0; b < 2048; b++) begin
-      if (state_entry[b][13:12] == BLOCK_FREE) begin
+    // die 0 of both channels used up, so each allocation takes a die 1 block
+    for (int b = 0; b < 8192; b++) begin
+      if (b % 4096 < 2048 && state_entry[b][13:12] == BLOCK_FREE) begin
         state_entry[b] = block_state(BLOCK_USED, 0);
       end
     end
-    run(HOST_RECORD, 200, 1, RESULT_OK, "record on die 1");
+    run(HOST_RECORD, 200, 2, RESULT_OK, "record on die 1");
     check(map_entry[200][27] && map_entry[200][12:11] == 2'b01, $sformatf("record on die 1: map entry %07h", map_entry[200]));
+    check(map_entry[201][27] && map_entry[201][12:11] == 2'b11, $sformatf("record on die 1: map entry %07h", map_entry[201]));
 
     // no free block on channel 0
     for (int b = 0; b < 4096; b++) begin
