@@ -45,15 +45,12 @@ simulate_untimed = command -v poppy > /dev/null || { echo "poppy is not on PATH"
 kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 kit_scripts = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
-# $(call seal_ring,WIDTH,HEIGHT,IN_GDS,OUT_GDS,LOG): the kit's seal ring around a die of that size, in um
-seal_ring = $(kit_klayout) -r $(kit_scripts)/sealring.py -rd width=$(1) -rd height=$(2) -rd input=$(3) \
+# $(call seal_ring,WIDTH,HEIGHT,IN_GDS,OUT_GDS,LOG): the kit's seal ring around a die of that size, in um.
+# The script's width runs along y.
+seal_ring = $(kit_klayout) -r $(kit_scripts)/sealring.py -rd width=$(2) -rd height=$(1) -rd input=$(3) \
   -rd output=$(4) > $(5) 2>&1 || { tail -30 $(5); exit 1; }
 
-# $(call metal_fill,IN_GDS,OUT_GDS,LOG): the kit's metal fill inside the seal ring, without Activ and GatPoly
-metal_fill = $(kit_klayout) -r $(kit_scripts)/filler.py -rd no_activ -rd output_file=$(2) $(1) > $(3) 2>&1 \
-  || { tail -30 $(3); exit 1; }
-
-# $(call tile_fill,IN_GDS,OUT_GDS,LOG): Activ and GatPoly tiles outside the cells
+# $(call tile_fill,IN_GDS,OUT_GDS,LOG): fill tiles inside the seal ring
 tile_fill = klayout -zz -r scripts/fill_tiles.py -rd input=$(1) -rd output=$(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 
 # $(call density,GDS,TOP,FOLDER,LOG): the kit's density rules alone
