@@ -174,6 +174,28 @@ foreach inst [$block getInsts] {
     keep_out $x0 [expr {$y1 - $halo}] $x1 $y1
   }
 }
+
+# partition pin edges
+# Each partition brings about 175 pins out on its south edge, 120 on its west edge and 80 on its north
+# edge, and its abstract blocks every routing layer. The first global route overflowed along those edges,
+# so the 50 um above and below each copy, reaching 50 um past its ends, and 20 um west of it stay free of
+# logic. Only buffers may stand there, as in the channels.
+set clear 50.0
+set west_clear 20.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(BLOCKS)} continue
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] / double($micron)}]
+  set x1 [expr {[$box xMax] / double($micron)}]
+  set y0 [expr {[$box yMin] / double($micron)}]
+  set y1 [expr {[$box yMax] / double($micron)}]
+  set left [expr {max($x0 - $clear, $::left)}]
+  set right [expr {min($x1 + $clear, $::right)}]
+  foreach area [list [list $left $y1 $right [expr {$y1 + $clear}]] [list $left [expr {$y0 - $clear}] $right $y0] \
+      [list [expr {$x0 - $west_clear}] $y0 $x0 $y1]] {
+    [keep_out {*}$area] setSoft
+  }
+}
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
 
 write_db $::env(BUILD)/1_floorplan.odb

@@ -20,7 +20,9 @@ define_pdn_grid -name core
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 -core_offsets 6.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer Metal5 -width 1.0 -spacing 14.12 -pitch 30.24 -offset 8.95 -snap_to_grid
-add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 60.0 -offset 25.0 -extend_to_core_ring
+# The TopMetal1 offset keeps every strap clear of the SRAMs' edges. Where a strap straddled one, the
+# SRAM grid's via and the rails' via stack met under it and broke the TopVia1 rules.
+add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 60.0 -offset 9.44 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 60.0 -offset 25.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}

@@ -18,3 +18,25 @@ ssr_chip_rebuild,ssr_chip,detailed placement,shift,-0.659,-0.659,-0.716,,,,36291
 ssr_chip_port_registers,ssr_chip,detailed placement,func,-0.164,-1.101,-1.368,0.0983,,3139851,36612,54,ssr_chip_port_registers.rst
 ssr_chip_port_registers,ssr_chip,detailed placement,mbist,-0.164,-1.101,-1.368,0.0983,,3139851,36612,54,ssr_chip_port_registers.rst
 ssr_chip_port_registers,ssr_chip,detailed placement,shift,0.444,0.000,-0.699,0.0983,,3139851,36612,54,ssr_chip_port_registers.rst
+ftl_ctrl_routed_first,ftl_ctrl,clock tree,layout,0.675,0.000,0.053,,,57132,,56,ftl_ctrl_routing.rst
+ftl_ctrl_routed_first,ftl_ctrl,global route,layout,0.499,0.000,0.053,0,,57469,,57,ftl_ctrl_routing.rst
+ftl_ctrl_routed_first,ftl_ctrl,final,layout,0.607,0.000,0.052,,0,57469,,57,ftl_ctrl_routing.rst
+ftl_ctrl_routed_first,ftl_ctrl,sign-off,func,0.766,0.000,0.070,,0,57469,,57,ftl_ctrl_routing.rst
+ftl_ctrl_routed_first,ftl_ctrl,sign-off,shift,9.766,0.000,0.070,,0,57469,,57,ftl_ctrl_routing.rst
+ftl_ctrl_port_buffers,ftl_ctrl,clock tree,layout,0.404,0.000,0.051,,,59227,,58,ftl_ctrl_routing.rst
+ftl_ctrl_port_buffers,ftl_ctrl,global route,layout,0.294,0.000,0.060,0,,59942,,59,ftl_ctrl_routing.rst
+ftl_ctrl_port_buffers,ftl_ctrl,final,layout,0.397,0.000,0.066,,0,59942,,59,ftl_ctrl_routing.rst
+ftl_ctrl_port_buffers,ftl_ctrl,sign-off,func,0.536,0.000,0.084,,0,59942,3770,59.1,ftl_ctrl_routing.rst
+ftl_ctrl_port_buffers,ftl_ctrl,sign-off,shift,9.536,0.000,0.084,,0,59942,3770,59.1,ftl_ctrl_routing.rst
+ftl_ctrl_word_select,ftl_ctrl,clock tree,layout,0.363,0.000,0.051,,,59529,,59,ftl_ctrl_routing.rst
+ftl_ctrl_word_select,ftl_ctrl,global route,layout,0.317,0.000,0.059,0,,60133,,59,ftl_ctrl_routing.rst
+ftl_ctrl_word_select,ftl_ctrl,final,layout,0.422,0.000,0.059,,0,60133,,59,ftl_ctrl_routing.rst
+ftl_ctrl_word_select,ftl_ctrl,sign-off,func,0.558,0.000,0.070,,0,60133,3792,59.3,ftl_ctrl_routing.rst
+ftl_ctrl_word_select,ftl_ctrl,sign-off,shift,9.558,0.000,0.070,,0,60133,3792,59.3,ftl_ctrl_routing.rst
+ssr_chip_first_route,ssr_chip,global route,func,-1.975,,-0.098,3056,,,,54,ssr_chip_routing.rst
+ssr_chip_tree,ssr_chip,clock tree,func,0.168,0.000,0.100,,,3179047,38255,55,ssr_chip_clock_tree.rst
+ssr_chip_routed,ssr_chip,global route,func,0.468,0.000,0.103,8,,3196311,,55,ssr_chip_routing.rst
+ssr_chip_routed,ssr_chip,detailed route,layout,,,,,0,3198053,40323,55,ssr_chip_routing.rst
+ssr_chip_routed,ssr_chip,sign-off,func,0.549,0.000,0.056,,,3198053,40323,55,ssr_chip_routing.rst
+ssr_chip_routed,ssr_chip,sign-off,mbist,0.549,0.000,0.056,,,3198053,40323,55,ssr_chip_routing.rst
+ssr_chip_routed,ssr_chip,sign-off,shift,0.978,0.000,0.056,,,3198053,40323,55,ssr_chip_routing.rst

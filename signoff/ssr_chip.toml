@@ -6,6 +6,13 @@ synth = "build/ssr_chip/synth/synth.v"
 def = "build/ssr_chip/final.def"
 gds = "build/ssr_chip/final.gds"
 
+# the kit's cells with its pad ring and bond pads
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+
 # memories and the hardened controller
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

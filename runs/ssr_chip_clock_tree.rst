@@ -1,0 +1,76 @@
+ssr_chip clock trees
+====================
+
+The stage ``flow/ssr_chip_cts.tcl`` (``make chip-cts``) builds the trees on the detailed placement and
+repairs setup and hold behind them. ``scripts/check_clock_tree.tcl`` (``make chip-clock-check``) reports
+the insertion delay of each tree, the skew at the port registers, the SRAMs' advance and the partitions'
+balance, and fails when one misses. Figures are at the slow corner with placement parasitics unless said
+otherwise.
+
+First trees
+-----------
+
+The tree builder, left to find the clocks from their sources, built no tree behind the record and SPI
+test clock muxes and gave the core clock 627 ps of skew and 575 ps of slew at one register. Given the
+nets at clock pins by query, it built a tree on each, but the MBIST clock gate's 52 registers came out
+1.84 ns after the rest (4.10 against 2.26 ns), since a gated net that is named gets no balance.
+
+The SRAMs were first taken off the tree and hung on it afterwards. No tree net within 500 um of an SRAM
+arrives early enough: those near the SRAMs reach 1.7 to 2.1 ns, against a register mean of 2.27 ns and a
+wanted SRAM clock of 1.17 ns. A branch that the tree builder grows from the clock pad to the twenty SRAM
+clock pins (A_CLK and A_BIST_CLK) reaches them in 1.83 ns, 0.56 ns ahead of the registers.
+
+Fixes
+-----
+
+=====================================  ===========================================================
+Change                                 Reason
+=====================================  ===========================================================
+SRAM branch from the clock pad         the SRAMs' clock stays short; the tree builder hangs each
+                                       branch root on a register leaf, so the stage moves the roots
+                                       back to the pad
+Delay cells at the register tree root  0.56 ns of advance grows to about 1.1 ns; the stage adds
+                                       them while measuring the advance as the check does
+MBIST gate and test muxes on branches  each gets delay cells until its registers come level with
+                                       the rest (test muxes: as the core clock reaches them in
+                                       shift mode)
+Scan enable and synchronized reset     placement repair had left them on chains 26 and 40 deep
+rebuilt as balanced trees              (the reset 5.5 ns); the trees are kept from later repair
+Hold of the forwarded outputs          see below
+=====================================  ===========================================================
+
+Forwarded outputs
+-----------------
+
+With propagated clocks hold read -3.115 ns at the slow corner on ``nand0_dq[4]``: the timer pairs data
+launched on the clk edge that raises WE# with that rise, and WE# reaches its pad 9.3 ns after the edge
+(Out16mA into 10 pF), against 5.9 ns for the DQ pad. nand_seq changes command, address, data and enables
+only on the edge that lowers WE# or a cycle after it rose, and pb_port changes its outputs only on the
+edge that lowers pb_clk. ``nand.sdc`` and ``playback.sdc`` now move those hold checks one clk cycle on
+(``set_multicycle_path 1 -hold -start``), with that reason beside them. Hold repair then needed 59
+buffers, where it had inserted 357 and still missed by 3.14 ns.
+
+Results
+-------
+
+Run ``ssr_chip_tree`` (``make chip-cts``, then ``make chip-clock-check``).
+
+============================================  =================  ================
+Item                                          Slow               Fast
+============================================  =================  ================
+Core clock registers (5,193), insertion        2.88 to 2.97 ns    1.32 to 1.44 ns
+MBIST gated registers (52)                     2.86 ns mean       1.29 ns mean
+rec_clk registers (163)                        1.83 ns mean       0.85 ns mean
+spi_sck registers (80)                         1.16 ns mean       0.49 ns mean
+Port registers (85), widest from the mean      -0.04 ns           +0.06 ns
+SRAM advance over their I/O registers          1.06 to 1.08 ns
+Partitions, pin plus view against the mean     0.00 to +0.03 ns   +0.02 to +0.03 ns
+============================================  =================  ================
+
+In shift mode the record and SPI registers reach 2.73 and 2.87 ns through their test muxes, against
+2.84 ns for the core registers. After the tree, setup and hold repair (hold margin 0.1 ns, 428 hold
+buffers) left setup +0.17 ns and hold +0.10 ns in func, on 38,255 cells. The check failed as intended on
+``tests/cases/clock_tree_bad.tcl``, which clocks u_map0 from a register leaf
+(``make check-clock-tree-fails``: advance -0.11 ns, not 1.10).
+
+The partition views are the routed ones of ftl_ctrl (insertion 0.47 to 0.48 ns at the slow corner).

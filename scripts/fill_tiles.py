@@ -1,0 +1,102 @@
+"""Adds fill tiles to a die's GDS inside its seal ring: Activ and GatPoly outside every cell, and each
+metal outside the cells that draw on it and clear of the wires and vias of the top cell.
+
+Run as: klayout -zz -r scripts/fill_tiles.py -rd input=IN.gds -rd output=OUT.gds
+"""
+import pya
+
+layout = pya.Layout()
+layout.read(input)
+top = layout.top_cell()
+dbu = layout.dbu
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+# The seal ring's inner edge bounds the fill.
+ring = pya.Region(top.begin_shapes_rec(layout.find_layer(39, 0)))
+ring.merge()
+inside = ring.holes()
+if inside.is_empty():
+    raise RuntimeError("no seal ring (39/0) in the layout")
+
+# Outlines of the placed cells, for each layer that a cell draws on, and the top cell's own shapes with
+# those of its vias.
+metal_numbers = [8, 10, 30, 50, 67, 126, 134]
+layers = {(info.layer, info.datatype): index for index, info in zip(layout.layer_indexes(), layout.layer_infos())}
+via_cells = [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("VIA_")]
+via_set = set(via_cells)
+edge_seal = layout.find_layer(39, 0)
+drawn = {}
+outline = {number: pya.Region() for number in metal_numbers}
+front = pya.Region()
+for instance in top.each_inst():
+    index = instance.cell_index
+    if index in via_set or not layout.cell(index).bbox_per_layer(edge_seal).empty():
+        continue
+    if index not in drawn:
+        cell = layout.cell(index)
+        drawn[index] = [number for number in metal_numbers
+                        if any((number, datatype) in layers and not cell.bbox_per_layer(layers[(number, datatype)]).empty()
+                               for datatype in (0, 2))]
+    box = instance.bbox()
+    front.insert(box)
+    for number in drawn[index]:
+        outline[number].insert(box)
+
+
+def top_shapes(number):
+    region = pya.Region()
+    for datatype in (0, 2):
+        if (number, datatype) not in layers:
+            continue
+        index = layers[(number, datatype)]
+        region.insert(top.shapes(index))
+        shapes = top.begin_shapes_rec(index)
+        shapes.unselect_all_cells()
+        shapes.select_cells(via_cells)
+        region.insert(pya.Region(shapes))
+    return region
+
+
+def fill(name, layer, datatype, width, height, space_x, space_y, free, left=None):
+    """Tiles the free region and returns their count; what they leave goes to left when given."""
+    cell = layout.create_cell(name)
+    cell.shapes(layout.layer(layer, datatype)).insert(pya.Box(0, 0, um(width), um(height)))
+    footprint = pya.Box(0, 0, um(width + space_x), um(height + space_y))
+    top.fill_region(free, cell.cell_index(), footprint, pya.Point(0, 0), left, pya.Vector(0, 0), None, pya.Box())
+    return sum(instance.na * instance.nb if instance.is_regular_array() else 1
+               for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+
+
+front.merge()
+front_free = inside - front.sized(um(1.5))
+report = [f"Activ {fill('fill_activ', 1, 22, 3.4, 3.4, 1.6, 1.6, front_free)}"]
+report.append(f"GatPoly {fill('fill_gatpoly', 5, 22, 5.0, 1.4, 5.0, 1.1, front_free)}")
+
+# Metal tiles of 5 x 2 um across the layer's direction, 0.6 um apart and 0.42 um from other metal, the
+# least that the kit's fill rules allow (MFil.b and MFil.c). Where they don't fit, 2 um squares follow.
+# With the platform's 1.2 and 1 um, Metal2 stayed at 29 %. TopMetal1 and TopMetal2 keep the platform's
+# 10 x 5 um tiles, 3 um apart and 4.9 um from other metal.
+metals = [
+    ("Metal1", 8, 2.0, 5.0, 0.6, 0.42, 0.6), ("Metal2", 10, 5.0, 2.0, 0.6, 0.42, 0.6),
+    ("Metal3", 30, 2.0, 5.0, 0.6, 0.42, 0.6), ("Metal4", 50, 5.0, 2.0, 0.6, 0.42, 0.6),
+    ("Metal5", 67, 2.0, 5.0, 0.6, 0.42, 0.6), ("TopMetal1", 126, 10.0, 5.0, 3.0, 4.9, None),
+    ("TopMetal2", 134, 5.0, 10.0, 3.0, 4.9, None),
+]
+for name, number, width, height, space, clearance, distance in metals:
+    blocked = outline[number] + top_shapes(number)
+    blocked.merge()
+    free = inside - blocked.sized(um(clearance))
+    left = pya.Region() if distance else None
+    tiles = fill("fill_" + name.lower(), number, 22, width, height, space, space, free, left)
+    if distance:
+        tiles += fill("fill_" + name.lower() + "_small", number, 22, 2.0, 2.0, distance, distance, left)
+    report.append(f"{name} {tiles}")
+
+print("fill tiles: " + ", ".join(report))
+options = pya.SaveLayoutOptions()
+options.write_context_info = False
+layout.write(output, options)
