@@ -40,3 +40,8 @@ ssr_chip_routed,ssr_chip,detailed route,layout,,,,,0,3198053,40323,55,ssr_chip_r
 ssr_chip_routed,ssr_chip,sign-off,func,0.549,0.000,0.056,,,3198053,40323,55,ssr_chip_routing.rst
 ssr_chip_routed,ssr_chip,sign-off,mbist,0.549,0.000,0.056,,,3198053,40323,55,ssr_chip_routing.rst
 ssr_chip_routed,ssr_chip,sign-off,shift,0.978,0.000,0.056,,,3198053,40323,55,ssr_chip_routing.rst
+placed_452bc93,ftl_ctrl,detailed placement,func,0.554,0.000,0.049,,,55651,3265,55,placed_452bc93.rst
+placed_452bc93,ftl_ctrl,detailed placement,shift,9.554,0.000,0.049,,,55651,3265,55,placed_452bc93.rst
+placed_452bc93,ssr_chip,detailed placement,func,0.301,0.000,-0.686,0.0989,,3144681,37298,54,placed_452bc93.rst
+placed_452bc93,ssr_chip,detailed placement,mbist,0.301,0.000,-0.686,0.0989,,3144681,37298,54,placed_452bc93.rst
+placed_452bc93,ssr_chip,detailed placement,shift,0.976,0.000,-0.686,0.0989,,3144681,37298,54,placed_452bc93.rst
