@@ -149,7 +149,8 @@ Minor
    * - R15
      - Scan shift drove random NAND commands to a fitted flash stack.
      - ``test_mode`` forces every ``CE#`` high, ``WP#`` low and the DQ drivers off.
-     - ``make scan-shift`` checks those pads throughout a shift of all three chains.
+     - ``make scan-shift`` checks those pads throughout a shift of all three chains, and passed on the stitched
+       netlists of commit 452bc93.
    * - R16
      - Erased pages never decode, since an all-ones sector has non-zero syndromes.
      - Data and parity are inverted on the flash, so an erased page reads as all zeros.
