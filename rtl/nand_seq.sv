@@ -736,6 +736,13 @@ module nand_seq
     end
   end
 
+  // the flash outputs' hold check counts from the clk edge after WE# rises, which holds because no pad register
+  // beside the strobe changes with the edge that raises WE#
+  pad_registers_still_as_we_rises: assert property (
+    @(posedge clk) disable iff (!rst_n || srst)
+    we_n_q && !$past(we_n_q) |-> $stable({dq_out_q, dq_oe_q, cle_q, ale_q, ce_n_q})
+  );
+
   queue_never_overflows: assert property (
     @(posedge clk) disable iff (!rst_n || srst)
     cmd_valid |-> queue_count != 2'd2 || pop

@@ -38,4 +38,11 @@ module pb_port (
     end
   end
 
+  // the playback outputs' hold check counts from the clk edge after pb_clk rises, which holds because they change
+  // only with the edge that lowers pb_clk
+  outputs_change_only_as_pb_clk_falls: assert property (
+    @(posedge clk) disable iff (!rst_n || srst_pb)
+    !$stable({pb_valid, pb_last, pb_data}) |-> !pb_clk && $past(pb_clk)
+  );
+
 endmodule

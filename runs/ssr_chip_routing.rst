@@ -112,19 +112,20 @@ outlines and the top cell's wires and vias as keep-outs. With the platform's fil
 1 um from other metal) Metal2 came to 28.8 % of the die. The tiles now keep the kit's fill rules' least
 spacings (0.6 and 0.42 um), and 2 um squares take the gaps.
 
-Global densities of ``build/ssr_chip/final.gds``, measured over the die in KLayout, against the kit's
-minimum:
+The kit's density deck (``make chip-density``, 22 minutes) on ``build/ssr_chip/final.gds``:
 
 =========  =======  =======  =========  =======  =======
 Layer      Density  Minimum  Layer      Density  Minimum
 =========  =======  =======  =========  =======  =======
 Activ      36.0 %   35 %     Metal3     47.7 %   35 %
 GatPoly    17.8 %   15 %     Metal4     50.4 %   35 %
-Metal1     38.0 %   35 %     Metal5     48.6 %   35 %
+Metal1     38.0 %   35 %     Metal5     48.7 %   35 %
 Metal2     36.3 %   35 %     TopMetal1  38.4 %   25 %
                              TopMetal2  31.7 %   25 %
 =========  =======  =======  =========  =======  =======
 
-The kit's density deck (``make chip-density``), which also judges 800 um windows, takes over half an hour
-on this die and had not ended when this record was written. The full DRC, LVS and the stricter antenna
-deck were not run.
+Every global density passes. Fifteen windows of 800 um stay under the 25 % that each must hold: five of
+Metal1 (21.4 to 24.7 %), seven of Metal2 (20.7 to 24.4 %) and three of Metal5 (23.7 to 24.9 %), all over
+the logic bands D and S and the page-buffer row between them, where the rows are full of cells and the
+2.5 um between two rails holds no Metal1 tile with its spacing. These are open. The full DRC, LVS and the
+stricter antenna deck were not run.

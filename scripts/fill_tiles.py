@@ -28,6 +28,10 @@ metal_numbers = [8, 10, 30, 50, 67, 126, 134]
 layers = {(info.layer, info.datatype): index for index, info in zip(layout.layer_indexes(), layout.layer_infos())}
 via_cells = [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("VIA_")]
 via_set = set(via_cells)
+# Filler cells draw only the rails on the metals, so their own shapes keep the metal fill out, not their
+# outlines. The 2.5 um between two rails still holds no tile with its spacing.
+filler_cells = [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("sg13g2_fill_")]
+filler_set = set(filler_cells)
 edge_seal = layout.find_layer(39, 0)
 drawn = {}
 outline = {number: pya.Region() for number in metal_numbers}
@@ -43,6 +47,8 @@ for instance in top.each_inst():
                                for datatype in (0, 2))]
     box = instance.bbox()
     front.insert(box)
+    if index in filler_set:
+        continue
     for number in drawn[index]:
         outline[number].insert(box)
 
@@ -56,7 +62,7 @@ def top_shapes(number):
         region.insert(top.shapes(index))
         shapes = top.begin_shapes_rec(index)
         shapes.unselect_all_cells()
-        shapes.select_cells(via_cells)
+        shapes.select_cells(via_cells + filler_cells)
         region.insert(pya.Region(shapes))
     return region
 

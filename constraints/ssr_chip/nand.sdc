@@ -6,7 +6,8 @@ foreach channel {nand0 nand1} {
   set_output_delay -clock $strobe -max 8.0 $driven
   set_output_delay -clock $strobe -min 0.0 $driven
   # The pad registers in nand_seq change on the clk edge that lowers WE#, or a cycle after it rose, and
-  # never on the edge that raises it. Hold is therefore checked from the clk edge after the rise.
+  # never on the edge that raises it (assertion pad_registers_still_as_we_rises in nand_seq). Hold is
+  # therefore checked from the clk edge after the rise.
   set_multicycle_path 1 -hold -start -to $driven
 
   # read data is valid 9 ns after RE# falls
