@@ -235,7 +235,7 @@ byte is ``{write, address[6:0]}``. Registers are 32 bits wide.
 
 The frame logic is cleared while ``spi_cs_n`` is high and while ``rst_n`` is low, so every frame starts clean, including
 the first frame after any reset and the frame after one cut short. While the core is in reset, writes are ignored and
-reads return zero.
+reads return zero. A frame must not overlap the release of ``rst_n``.
 
 Registers
 ---------

@@ -48,6 +48,12 @@ reason = "the pads' Liberty limits stop near 2.6 pF while their tables reach the
 
 # crossings
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi.bit_count", "u_spi.frame_write", "u_spi.spi_miso", "u_spi.rd_toggle", "u_spi.wr_toggle"]
+reason = "the SPI frame registers and toggles are cleared while rst_n is low (the frame registers also while spi_cs_n is high) and released between frames, when spi_sck does not run, so no synchronizer stands before them; a frame that overlaps the release of rst_n is not served"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
@@ -58,6 +64,17 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset comes straight from the pad through the synchronizers' test muxes"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.control[0]"]
+reason = "the record soft reset asserts the rec_clk domain's reset synchronizer, which releases it two rec_clk edges later"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_2_1"]
+to = ["u_ftl2.scan_in"]
+reason = "a scan path: the lockup latch reaches the partition's scan input only while scan_en is 1, in shift, where every domain runs on clk"
 
 [[crossing]]
 scheme = "synchroniser"
