@@ -23,7 +23,7 @@ proc pad_of {side entry} {
     return [$::block findInst u_pad_${side}_${kind}_$index]
   }
   foreach iterm [[[$::block findBTerm $entry] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isPad]} { return [$iterm getInst] }
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} { return [$iterm getInst] }
   }
   error "no pad reads or drives $entry"
 }
@@ -74,10 +74,39 @@ place_io_fill -row IO_NORTH sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler20
 place_io_fill -row IO_SOUTH sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 place_io_fill -row IO_WEST sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 place_io_fill -row IO_EAST sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+
+# The pads' supply pins join the chip's supply nets before the ring is joined by abutment, which would
+# otherwise give each supply bus a net of its own, apart from the core grid.
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} u_pad_*
-place_io_terminals u_pad_*/pad
 remove_io_rows
+
+# port pins
+# Each port gets one pin, on its pad's TopMetal1 pin under the bond pad, so that no signal port stands on
+# TopMetal2. The bond pads themselves are the kit's TopMetal2 squares.
+set pin_layer [[ord::get_db_tech] findLayer TopMetal1]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ne "SIGNAL"} continue
+  foreach old [$bterm getBPins] { odb::dbBPin_destroy $old }
+  set pad [pad_of - [$bterm getName]]
+  foreach mpin [[[$pad findITerm pad] getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[$shape getTechLayer] ne $pin_layer} continue
+      set transform [$pad getTransform]
+      set rect [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      $transform apply $rect
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $pin_layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+      $pin setPlacementStatus FIRM
+    }
+  }
+  if {[llength [$bterm getBPins]] != 1} { error "port [$bterm getName] has [llength [$bterm getBPins]] pins" }
+}
 
 # macros and partitions
 # Bands from north to south: row A (map tables, pins south), band T (table engine), row B (state tables,
