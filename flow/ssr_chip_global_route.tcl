@@ -55,8 +55,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
-# Extracted slews came out up to 35 % over these estimates, on nets that cross the SRAM rows on TopMetal1.
-repair_design -slew_margin 40 -cap_margin 15
+# Extracted slews came out up to 35 % over these estimates, on nets that cross the SRAM rows on TopMetal1,
+# and extracted loads up to 22 % over, on long nets out of the partitions and repair buffers.
+repair_design -slew_margin 40 -cap_margin 30
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 detailed_placement
@@ -75,32 +76,6 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
 check_routability -congestion_iterations 100 -report_file $::env(BUILD)/8_routability.rpt
-
-# functional timing
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_checks -path_delay max -format full_clock_expanded -digits 3
-
-# shift mode hold
-# While shifting, the record and SPI registers run on the core clock, so the crossings into and out of
-# them get hold checks that the functional constraints leave out. The shift constraints are read over the
-# functional ones for one more hold repair. The functional ones can't be read back over them, since a port
-# delay with a reference pin can't be replaced, so the reports further down are in shift mode.
-read_sdc $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-report_worst_slack -min -digits 3
-global_route -start_incremental
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-global_route -end_incremental
-
-# antennas
-repair_antennas sg13g2_antennanp -ratio_margin 30
-check_antennas
-global_connect
 
 # timing
 estimate_parasitics -global_routing

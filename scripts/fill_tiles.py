@@ -78,18 +78,25 @@ def fill(name, layer, datatype, width, height, space_x, space_y, free, left=None
 
 
 front.merge()
+filler_rows = pya.Region()
+for instance in top.each_inst():
+    if instance.cell_index in filler_set:
+        filler_rows.insert(instance.bbox())
+filler_rows.merge()
 front_free = inside - front.sized(um(1.5))
 report = [f"Activ {fill('fill_activ', 1, 22, 3.4, 3.4, 1.6, 1.6, front_free)}"]
 report.append(f"GatPoly {fill('fill_gatpoly', 5, 22, 5.0, 1.4, 5.0, 1.1, front_free)}")
 
-# Metal tiles of 5 x 2 um across the layer's direction, 0.6 um apart and 0.42 um from other metal, the
+# Metal tiles of 5 x 2 um across the layer's direction, 0.42 um apart and 0.42 um from other metal, the
 # least that the kit's fill rules allow (MFil.b and MFil.c). Where they don't fit, 2 um squares follow.
+# The filler cells' rows then take Metal1 squares of the least width (MFil.a1), the only tile that fits
+# between two rails. A pass of those over all that is left ran for half an hour without ending.
 # With the platform's 1.2 and 1 um, Metal2 stayed at 29 %. TopMetal1 and TopMetal2 keep the platform's
 # 10 x 5 um tiles, 3 um apart and 4.9 um from other metal.
 metals = [
-    ("Metal1", 8, 2.0, 5.0, 0.6, 0.42, 0.6), ("Metal2", 10, 5.0, 2.0, 0.6, 0.42, 0.6),
-    ("Metal3", 30, 2.0, 5.0, 0.6, 0.42, 0.6), ("Metal4", 50, 5.0, 2.0, 0.6, 0.42, 0.6),
-    ("Metal5", 67, 2.0, 5.0, 0.6, 0.42, 0.6), ("TopMetal1", 126, 10.0, 5.0, 3.0, 4.9, None),
+    ("Metal1", 8, 2.0, 5.0, 0.42, 0.42, 0.42), ("Metal2", 10, 5.0, 2.0, 0.42, 0.42, 0.42),
+    ("Metal3", 30, 2.0, 5.0, 0.42, 0.42, 0.42), ("Metal4", 50, 5.0, 2.0, 0.42, 0.42, 0.42),
+    ("Metal5", 67, 2.0, 5.0, 0.42, 0.42, 0.42), ("TopMetal1", 126, 10.0, 5.0, 3.0, 4.9, None),
     ("TopMetal2", 134, 5.0, 10.0, 3.0, 4.9, None),
 ]
 for name, number, width, height, space, clearance, distance in metals:
@@ -99,7 +106,10 @@ for name, number, width, height, space, clearance, distance in metals:
     left = pya.Region() if distance else None
     tiles = fill("fill_" + name.lower(), number, 22, width, height, space, space, free, left)
     if distance:
-        tiles += fill("fill_" + name.lower() + "_small", number, 22, 2.0, 2.0, distance, distance, left)
+        rest = pya.Region() if number == 8 else None
+        tiles += fill("fill_" + name.lower() + "_small", number, 22, 2.0, 2.0, distance, distance, left, rest)
+        if number == 8:
+            tiles += fill("fill_metal1_least", number, 22, 1.0, 1.0, distance, distance, rest & filler_rows)
     report.append(f"{name} {tiles}")
 
 print("fill tiles: " + ", ".join(report))
