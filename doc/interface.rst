@@ -542,4 +542,4 @@ Test mode
 
 While ``test_mode`` is 1, every clock domain runs on ``clk``, the resets follow ``rst_n`` directly, every ``nandN_ce_n``
 is high, every ``nandN_wp_n`` is low and the flash data drivers are off, so scan shifting sends nothing to a fitted flash
-stack. ``scan_en`` selects shift. ``scan_out`` is low while ``test_mode`` is 0.
+stack. The flash data inputs are ignored. ``scan_en`` selects shift. ``scan_out`` is low while ``test_mode`` is 0.

@@ -523,6 +523,12 @@ While ``test_mode`` is 1, both CE# are forced high, WP# low and the DQ drivers o
 shifting sends nothing to the flash. These three gates follow the pad registers and are the only
 logic between a register and a NAND pad. In function WP# is low during ``rst_n`` and high after it.
 
+The DQ inputs are also held at zero ahead of the read capture register while ``test_mode`` is 1.
+Scan capture then never reads the pads. In shift, with no such gate, each DQ input would meet the
+core clock at its pad with no hold margin outside the chip, and needs about 1.9 ns of delay at the
+fast corner, which is 4.8 ns at the slow one. The functional read path, two core cycles from the
+falling RE# edge, has about 3.5 ns to spare at the slow corner, so the two could not both be met.
+
 Sector code and decoder
 -----------------------
 
@@ -1199,8 +1205,8 @@ Three chains are balanced to within one flop. Chain 0 runs through ``u_ftl0``, c
 through ``u_ftl2``, whose flops form one segment between the partition's own ``scan_in`` and ``scan_out`` ports. Each
 chain also takes a third of the top's flops. Flops are swapped after the floorplan and stitched by location after the
 first global placement, with a lockup latch where a chain crosses between clock trees. No chain ends on a synchronizer's
-first stage. While ``test_mode`` is 1 every flash chip enable is high, every ``WP#`` low and the DQ drivers are off.
-``scan_out`` pads are gated by ``test_mode``.
+first stage. While ``test_mode`` is 1 every flash chip enable is high, every ``WP#`` low, the DQ drivers are off and
+the DQ inputs are held off the read capture registers. ``scan_out`` pads are gated by ``test_mode``.
 
 MBIST runs March C- (10N) on all ten macros at once. The controller sits in band D, and each macro has a collar beside
 its pins that expands a narrow bus into the BIST port and compares the wrapper's output register. The 512-word macros
@@ -1287,7 +1293,11 @@ Power and clock structure
 
 The top grid has Metal1 rails, Metal5 straps across the core and over the macros, where they cross the SRAMs' Metal4
 supply pins, TopMetal1 straps the other way, and TopMetal2 straps for power only, joined to a core ring fed by the five
-VDD and five VSS pads. The top's TopMetal2 joins each partition's TopMetal1 pins. Static drop is held to 2.5% at the top
+VDD and five VSS pads. The ring's two loops are 6 um wide and 3 um apart, 2 um outside the core, so that both fit in the
+19.7 um between the core and the pads' inner edge. The pads' supply buses join the ring on the west and east sides by
+straps from the grid generator, and each core supply pad on the north and south sides by straps of its own: VDD on
+TopMetal2 from the pad's TopMetal2 pin onto the outer loop, VSS on TopMetal1 from the pad's bus, under the VDD loop, onto
+the inner one. The top's TopMetal2 joins each partition's TopMetal1 pins. Static drop is held to 2.5% at the top
 and 0.5% in the partition, 3% in all, under both the functional workload and the MBIST run. Signals stay on Metal1 to
 TopMetal1.
 

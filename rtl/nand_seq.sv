@@ -156,6 +156,7 @@ module nand_seq
   logic [7:0] dq_out_q;
   // one output enable for each DQ pad, so that each register sits beside its pad
   logic [7:0] dq_oe_q;
+  logic [7:0] dq_seen;
 
   logic we_launch;
   logic re_launch;
@@ -655,6 +656,11 @@ module nand_seq
   assign wp_n = wp_n_q & ~test_mode;
   assign dq_oe = dq_oe_q & ~{8{test_mode}};
 
+  // In test mode the DQ inputs are held off the capture register. Scan capture then never reads the pads,
+  // and while shifting the inputs have no hold check against the core clock, which they could meet only with
+  // more delay than the read path's two cycles leave.
+  assign dq_seen = dq_in & ~{8{test_mode}};
+
   // read capture, a two-cycle path from the RE# clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -665,7 +671,7 @@ module nand_seq
       re_fell <= re_launch;
       capture_enable <= re_fell;
       if (capture_enable) begin
-        rx_byte <= ~dq_in;
+        rx_byte <= ~dq_seen;
       end
     end
   end
