@@ -184,14 +184,24 @@ $(CHIP)/7_cts.odb: $(CHIP)/6_detail.odb flow/ssr_chip_cts.tcl $(CHIP_SDC) $(FTL_
 
 # routing
 $(CHIP)/8_global_route.odb: $(CHIP)/7_cts.odb flow/ssr_chip_global_route.tcl
-	$(chip_env) SDC=constraints/ssr_chip/func.sdc SHIFT_SDC=constraints/ssr_chip/shift.sdc FROM=7_cts \
-	  $(call route,flow/ssr_chip_global_route.tcl,$(CHIP)/8_global_route.log)
+	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=7_cts $(call route,flow/ssr_chip_global_route.tcl,$(CHIP)/8_global_route.log)
 
-$(CHIP)/9_route.odb: $(CHIP)/8_global_route.odb flow/ssr_chip_detail_route.tcl
-	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=8_global_route $(call route,flow/ssr_chip_detail_route.tcl,$(CHIP)/9_route.log)
+# hold while shifting, in a session with the shift constraints alone
+$(CHIP)/8_shift_hold.odb: $(CHIP)/8_global_route.odb flow/ssr_chip_shift_hold.tcl
+	$(chip_env) SDC=constraints/ssr_chip/shift.sdc FROM=8_global_route $(call route,flow/ssr_chip_shift_hold.tcl,$(CHIP)/8_shift_hold.log)
 
-$(CHIP)/final.odb: $(CHIP)/9_route.odb flow/ssr_chip_finish.tcl
-	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=9_route $(call route,flow/ssr_chip_finish.tcl,$(CHIP)/10_finish.log)
+$(CHIP)/9_route.odb: $(CHIP)/8_shift_hold.odb flow/ssr_chip_detail_route.tcl
+	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=8_shift_hold $(call route,flow/ssr_chip_detail_route.tcl,$(CHIP)/9_route.log)
+
+# repair of loads and slews on the routed parasitics, extracted in sessions of their own
+$(CHIP)/spef_9_route/%.spef: $(CHIP)/9_route.odb flow/extract.tcl
+	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=9_route CORNERS=$* $(call route,flow/extract.tcl,$(CHIP)/spef_9_route_$*.log)
+
+$(CHIP)/9_eco.odb: $(CHIP)/spef_9_route/slow.spef $(CHIP)/spef_9_route/fast.spef flow/ssr_chip_eco.tcl
+	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=9_route $(call route,flow/ssr_chip_eco.tcl,$(CHIP)/9_eco.log)
+
+$(CHIP)/final.odb: $(CHIP)/9_eco.odb flow/ssr_chip_finish.tcl
+	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=9_eco $(call route,flow/ssr_chip_finish.tcl,$(CHIP)/10_finish.log)
 
 # The die's GDS: the routed DEF with the kit's cells, pads and SRAMs and the partition's GDS, then the seal
 # ring and fill tiles. The kit's own metal fill ran over 40 minutes on this die without ending.
@@ -216,6 +226,12 @@ check_clock_tree = $(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=$(1) PARAS
 chip-clock-check: $(CHIP)/7_cts.odb scripts/check_clock_tree.tcl
 	$(call check_clock_tree,7_cts,placement,,$(CHIP)/clock_check.log)
 	grep -E "^(clk|rec_clk|spi_sck) |port registers|advance|partition|clock tree check" $(CHIP)/clock_check.log
+
+# the same on the routed top, with extracted parasitics
+.PHONY: chip-clock-check-routed
+chip-clock-check-routed: $(CHIP)/final.odb scripts/check_clock_tree.tcl
+	$(call check_clock_tree,final,extracted,,$(CHIP)/clock_check_routed.log)
+	grep -E "^(clk|rec_clk|spi_sck) |port registers|advance|partition|clock tree check" $(CHIP)/clock_check_routed.log
 
 # the check must fail on an SRAM clocked from a leaf of the register tree
 check-clock-tree-fails: $(CHIP)/7_cts.odb scripts/check_clock_tree.tcl
@@ -263,6 +279,40 @@ chip-routed-timing: $(CHIP)/final.odb flow/report_routed_timing.tcl
 chip-signoff-timing: $(CHIP)/final.odb
 	signoff run signoff/ssr_chip.toml --only slack,clocks,electrical --out build/signoff/ssr_chip_timing -j $(THREADS)
 
+# parasitics of each routed level, one session for each corner, also handed off as views
+$(FTL)/spef/%.spef: $(FTL)/final.odb flow/extract.tcl flow/load.tcl
+	$(ftl_env) SDC=constraints/ftl_ctrl/func.sdc FROM=final CORNERS=$* $(call route,flow/extract.tcl,$(FTL)/spef_$*.log)
+
+$(CHIP)/spef/%.spef: $(CHIP)/final.odb flow/extract.tcl flow/load.tcl
+	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=final CORNERS=$* $(call route,flow/extract.tcl,$(CHIP)/spef_$*.log)
+
+# Flat timing of the top with each partition's own netlist and parasitics, one session for each mode and
+# corner. Every session runs before the target fails, so the figures cover all six.
+FLAT = build/flat
+FLAT_SPEF = $(foreach level,$(FTL) $(CHIP),$(foreach corner,slow fast,$(level)/spef/$(corner).spef))
+# The sessions run in OpenSTA, the timer inside the sign-off. The router's timer keeps the reference pin's
+# latency on set_max_delay -ignore_clock_latency, which read scan_in[2] to u_spi.spi_miso 4.8 ns worse.
+flat_timing = ( $(chip_env) SDC=constraints/ssr_chip/$(1).sdc MODE=$(1) CORNERS=$(2) FIGURES=$(3) EDIT=$(4) \
+  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(5) 2>&1 || { tail -30 $(5); exit 1; } )
+.PHONY: flat-timing flat-timing-fails
+flat-timing: $(FLAT_SPEF) scripts/flat_timing.tcl $(CHIP_SDC)
+	mkdir -p $(FLAT) && rm -f $(FLAT)/figures.txt
+	status=0; \
+	for mode in func mbist shift; do \
+	  for corner in slow fast; do \
+	    log=$(FLAT)/$${mode}_$$corner.log; \
+	    $(call flat_timing,$$mode,$$corner,$(FLAT)/figures.txt,,$$log) > /dev/null || { status=1; grep "flat timing failed" $$log; }; \
+	  done; \
+	done; \
+	cat $(FLAT)/figures.txt; \
+	test $$status -eq 0 && test `wc -l < $(FLAT)/figures.txt` -eq 6
+
+# the check must fail when one copy of the partition is slower than its netlist and parasitics say
+flat-timing-fails: $(FLAT_SPEF) scripts/flat_timing.tcl tests/cases/flat_timing_bad.tcl
+	mkdir -p $(FLAT) && rm -f $(FLAT)/figures_bad.txt
+	! $(call flat_timing,func,slow,$(FLAT)/figures_bad.txt,tests/cases/flat_timing_bad.tcl,$(FLAT)/bad.log) > /dev/null
+	grep "flat timing failed: setup slack .* is negative at u_ftl1/" $(FLAT)/bad.log
+
 # layout pictures, drawn by KLayout from the placed DEF
 layout_image = klayout -zz -r scripts/layout_image.py -rd def_file=$(1) -rd lefs="$(2)" -rd image=$(3) \
   -rd flow_home=$(FLOW_HOME) -rd width=$(4) -rd height=$(5)
@@ -274,7 +324,7 @@ runs/ftl_ctrl_routed.png: $(FTL)/final.odb scripts/layout_image.py
 # triplicated registers kept apart in the top's netlists, and a merged set that the check must catch
 .PHONY: check-redundancy check-redundancy-fails
 check-redundancy: $(CHIP)/synth/synth.v
-	for netlist in $< $(wildcard $(CHIP)/5_stitch.v $(CHIP)/6_detail.v); do \
+	for netlist in $< $(wildcard $(CHIP)/5_stitch.v $(CHIP)/6_detail.v $(CHIP)/final.v); do \
 	  status=0; python3 scripts/check_redundancy.py $$netlist > $(CHIP)/redundancy.log 2>&1 || status=1; \
 	  echo "$$netlist: `tail -1 $(CHIP)/redundancy.log`"; \
 	  [ $$status -eq 0 ] || { grep "^FAIL" $(CHIP)/redundancy.log; exit 1; }; \
@@ -319,8 +369,8 @@ chip-check: $(CHIP)/5_stitch.odb flow/check_design.tcl
 runs/ssr_chip_placed.png: $(CHIP)/6_detail.odb scripts/layout_image.py
 	$(call layout_image,$(CHIP)/6_detail.def,$(CHIP_LEFS),$@,1200,710) > /dev/null 2>&1
 # the routed top before its filler cells, which would cover the rows
-runs/ssr_chip_routed.png: $(CHIP)/9_route.odb scripts/layout_image.py
-	$(call layout_image,$(CHIP)/9_route.def,$(CHIP_LEFS),$@,1200,710) > /dev/null 2>&1
+runs/ssr_chip_routed.png: $(CHIP)/9_eco.odb scripts/layout_image.py
+	$(call layout_image,$(CHIP)/9_eco.def,$(CHIP_LEFS),$@,1200,710) > /dev/null 2>&1
 
 # scan shift and four-state reset simulations
 # The layout may rewrite its netlists at any time, so the simulations run on copies in build/scan.
@@ -330,6 +380,7 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdce
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 SRAM_MODELS = $(foreach sram,$(SRAMS),tb/$(sram).sv)
+BOND_PAD_MODEL = tests/scan/bondpad_70x70.v
 # the chip select idles high; SCAN_SPI_CS_N=0 holds it low through the shift
 SCAN_SPI_CS_N ?= 1
 
@@ -337,6 +388,10 @@ $(SCAN)/netlists/ssr_chip_stitch.v: $(CHIP)/5_stitch.odb
 	mkdir -p $(@D) && cp $(CHIP)/5_stitch.v $@
 $(SCAN)/netlists/ftl_ctrl_stitch.v: $(FTL)/5_stitch.odb
 	mkdir -p $(@D) && cp $(FTL)/5_stitch.v $@
+$(SCAN)/netlists/ssr_chip_final.v: $(CHIP)/final.odb
+	mkdir -p $(@D) && cp $(CHIP)/final.v $@
+$(SCAN)/netlists/ftl_ctrl_final.v: $(FTL)/final.odb
+	mkdir -p $(@D) && cp $(FTL)/final.v $@
 $(SCAN)/netlists/ssr_chip_synth.v: $(CHIP)/synth/synth.v
 	mkdir -p $(@D) && cp $< $@
 $(SCAN)/netlists/ftl_ctrl_synth.v: $(FTL)/synth/synth.v
@@ -348,26 +403,37 @@ need_files = for file in $(1); do test -f $$file || { echo "$$file not found"; e
 # $(call scan_shift,FOLDER,TOP_NETLIST,PARTITION_NETLIST)
 scan_shift = rm -rf $(1) && mkdir -p $(1) && $(call need_files,$(KIT_MODELS) $(SRAM_MODELS)) && \
   python3 scripts/scan_trace.py $(2) $(3) $(1) && \
-  printf '%s\n' tests/scan/scan_shift_tb.sv $(2) $(3) $(SRAM_MODELS) $(KIT_MODELS) > $(1)/files.f && \
+  printf '%s\n' tests/scan/scan_shift_tb.sv $(2) $(3) $(BOND_PAD_MODEL) $(SRAM_MODELS) $(KIT_MODELS) > $(1)/files.f && \
   { $(call simulate,$(1)/files.f,scan_shift_tb,$(1)/shift.log,`cat $(1)/lengths.args` +delays=$(1)/clock_to_q.sdf \
       +spi_cs_n=$(SCAN_SPI_CS_N)); \
     status=$$?; grep -E "^(chain [0-2]:|flash pins|scan shift:)" $(1)/shift.log; \
     test $$status -eq 0 && grep -Eq "^scan shift: [1-9][0-9]* passed, 0 failed$$" $(1)/shift.log; }
 
-.PHONY: scan-shift scan-shift-fails
+# $(call scan_shift_fails,FOLDER,STAGE): a partition flop left out of shift and a flash data driver left on
+# in test mode must both be caught
+define scan_shift_fails
+rm -rf $(1) && mkdir -p $(1)
+for level in ssr_chip ftl_ctrl; do \
+  sed -f tests/cases/scan_shift_bad.sed $(SCAN)/netlists/$${level}_$(2).v > $(1)/$$level.v; \
+  ! cmp -s $(SCAN)/netlists/$${level}_$(2).v $(1)/$$level.v || { echo "the case changes nothing in $$level"; exit 1; }; \
+done
+@! { $(call scan_shift,$(1)/run,$(1)/ssr_chip.v,$(1)/ftl_ctrl.v); }
+grep -q "nand0_dq driven in test mode" $(1)/run/shift.log
+grep "^chain 0: .*FAIL$$" $(1)/run/shift.log
+endef
+
+.PHONY: scan-shift scan-shift-fails scan-shift-routed scan-shift-routed-fails
 scan-shift: $(SCAN)/netlists/ssr_chip_stitch.v $(SCAN)/netlists/ftl_ctrl_stitch.v
 	@$(call scan_shift,$(SCAN)/run,$(SCAN)/netlists/ssr_chip_stitch.v,$(SCAN)/netlists/ftl_ctrl_stitch.v)
 
-# a partition flop left out of shift and a flash data driver left on in test mode must both be caught
 scan-shift-fails: $(SCAN)/netlists/ssr_chip_stitch.v $(SCAN)/netlists/ftl_ctrl_stitch.v tests/cases/scan_shift_bad.sed
-	rm -rf $(SCAN)/bad && mkdir -p $(SCAN)/bad
-	for level in ssr_chip ftl_ctrl; do \
-	  sed -f tests/cases/scan_shift_bad.sed $(SCAN)/netlists/$${level}_stitch.v > $(SCAN)/bad/$$level.v; \
-	  ! cmp -s $(SCAN)/netlists/$${level}_stitch.v $(SCAN)/bad/$$level.v || { echo "the case changes nothing in $$level"; exit 1; }; \
-	done
-	@! { $(call scan_shift,$(SCAN)/bad/run,$(SCAN)/bad/ssr_chip.v,$(SCAN)/bad/ftl_ctrl.v); }
-	grep -q "nand0_dq driven in test mode" $(SCAN)/bad/run/shift.log
-	grep "^chain 0: .*FAIL$$" $(SCAN)/bad/run/shift.log
+	$(call scan_shift_fails,$(SCAN)/bad,stitch)
+
+scan-shift-routed: $(SCAN)/netlists/ssr_chip_final.v $(SCAN)/netlists/ftl_ctrl_final.v
+	@$(call scan_shift,$(SCAN)/routed,$(SCAN)/netlists/ssr_chip_final.v,$(SCAN)/netlists/ftl_ctrl_final.v)
+
+scan-shift-routed-fails: $(SCAN)/netlists/ssr_chip_final.v $(SCAN)/netlists/ftl_ctrl_final.v tests/cases/scan_shift_bad.sed
+	$(call scan_shift_fails,$(SCAN)/routed_bad,final)
 
 # $(call xprop,FOLDER,FILES)
 xprop = rm -rf $(1) && mkdir -p $(1) && $(call need_files,$(2)) && \
@@ -376,12 +442,14 @@ xprop = rm -rf $(1) && mkdir -p $(1) && $(call need_files,$(2)) && \
     status=$$?; grep -E "after reset|UNKNOWN|^xprop:" $(1)/xprop.log; \
     test $$status -eq 0 && grep -Eq "^xprop: [1-9][0-9]* passed, 0 failed$$" $(1)/xprop.log; }
 
-.PHONY: xprop xprop-rtl xprop-netlist xprop-fails
+.PHONY: xprop xprop-rtl xprop-netlist xprop-routed xprop-fails xprop-routed-fails
 xprop: xprop-rtl xprop-netlist
 xprop-rtl:
 	@$(call xprop,$(XPROP)/rtl,$(CHIP_SOURCES) $(SRAM_MODELS) $(KIT_MODELS))
 xprop-netlist: $(SCAN)/netlists/ssr_chip_synth.v $(SCAN)/netlists/ftl_ctrl_synth.v
 	@$(call xprop,$(XPROP)/netlist,$^ $(SRAM_MODELS) $(KIT_MODELS))
+xprop-routed: $(SCAN)/netlists/ssr_chip_final.v $(SCAN)/netlists/ftl_ctrl_final.v
+	@$(call xprop,$(XPROP)/routed,$^ $(BOND_PAD_MODEL) $(SRAM_MODELS) $(KIT_MODELS))
 
 # a playback strobe register without its reset value must be caught
 xprop-fails: tests/cases/xprop_pb_clk_unreset.sed
@@ -391,6 +459,14 @@ xprop-fails: tests/cases/xprop_pb_clk_unreset.sed
 	@! { $(call xprop,$(XPROP)/bad/run,$(filter-out rtl/pb_port.sv,$(CHIP_SOURCES)) $(XPROP)/bad/pb_port.sv $(SRAM_MODELS) $(KIT_MODELS)); }
 	grep "^pb_clk: UNKNOWN" $(XPROP)/bad/run/xprop.log
 
+# the same register in the routed top, with its reset pin tied off
+xprop-routed-fails: $(SCAN)/netlists/ssr_chip_final.v $(SCAN)/netlists/ftl_ctrl_final.v tests/cases/xprop_routed_unreset.sed
+	rm -rf $(XPROP)/routed_bad && mkdir -p $(XPROP)/routed_bad
+	sed -f tests/cases/xprop_routed_unreset.sed $< > $(XPROP)/routed_bad/ssr_chip.v
+	! cmp -s $< $(XPROP)/routed_bad/ssr_chip.v || { echo "the case changes nothing in the routed top"; exit 1; }
+	@! { $(call xprop,$(XPROP)/routed_bad/run,$(XPROP)/routed_bad/ssr_chip.v $(SCAN)/netlists/ftl_ctrl_final.v $(BOND_PAD_MODEL) $(SRAM_MODELS) $(KIT_MODELS)); }
+	grep "^pb_clk: UNKNOWN" $(XPROP)/routed_bad/run/xprop.log
+
 # pad order of the placed top against the specification's table
 .PHONY: check-pad-order check-pad-order-fails
 check-pad-order: $(CHIP)/6_detail.odb
@@ -399,3 +475,35 @@ check-pad-order: $(CHIP)/6_detail.odb
 check-pad-order-fails: $(CHIP)/6_detail.odb
 	! python3 scripts/check_pad_order.py tests/cases/pad_order_swapped.rst $(CHIP)/6_detail.def > $(CHIP)/pad_order_bad.log 2>&1
 	grep -q "west pad 5 is spi_sck, the specification has spi_cs_n" $(CHIP)/pad_order_bad.log
+
+# five-edge table lookup on the routed top's netlist, and a macro read enable one register late that it must catch
+LOOKUP = build/lookup
+.PHONY: check-lookup check-lookup-fails
+check-lookup: $(CHIP)/final.odb scripts/check_lookup.py
+	python3 scripts/check_lookup.py --view $(FTL)/views/ftl_ctrl_typ.lib $(CHIP)/final.v
+
+check-lookup-fails: $(CHIP)/final.odb scripts/check_lookup.py tests/cases/lookup_extra_stage.sed
+	mkdir -p $(LOOKUP)
+	sed -f tests/cases/lookup_extra_stage.sed $(CHIP)/final.v > $(LOOKUP)/final_bad.v
+	! cmp -s $(CHIP)/final.v $(LOOKUP)/final_bad.v || { echo "the case changes nothing in final.v"; exit 1; }
+	! python3 scripts/check_lookup.py --view $(FTL)/views/ftl_ctrl_typ.lib $(LOOKUP)/final_bad.v > $(LOOKUP)/bad.log 2>&1
+	grep -q "through u_map0: paths of 6 edges" $(LOOKUP)/bad.log
+	tail -1 $(LOOKUP)/bad.log
+
+# whole sign-off
+# Both levels are built to their GDS from this checkout, the sign-off command judges each, and the top a
+# second time for power and IR drop in mode mbist. The project's own checks follow. Every step runs, and
+# the target fails at the end if any of them failed.
+own_checks = flat-timing flat-timing-fails scan-shift-routed scan-shift-routed-fails xprop-routed xprop-routed-fails \
+  check-lookup check-lookup-fails chip-clock-check-routed check-clock-tree-fails chip-floorplan-check \
+  check-floorplan-fails check-pad-order check-pad-order-fails check-redundancy check-redundancy-fails
+.PHONY: signoff own-checks
+signoff: ftl-gds ftl-views chip-gds
+	status=0; \
+	signoff run signoff/ftl_ctrl.toml -j $(THREADS) || status=1; \
+	signoff run signoff/ssr_chip.toml -j $(THREADS) || status=1; \
+	signoff run signoff/ssr_chip_mbist.toml --only power,ir -j $(THREADS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(own_checks)

@@ -5,6 +5,7 @@ set_propagated_clock [all_clocks]
 switch $::env(PARASITICS) {
   placement { estimate_parasitics -placement }
   global_route { estimate_parasitics -global_routing }
+  extracted { extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing }
 }
 
 set block [ord::get_db_block]

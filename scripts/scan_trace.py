@@ -7,15 +7,21 @@ from pathlib import Path
 
 token_pattern = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
-# cells the chain may pass through, with the pin it enters and the pin it leaves by
+# cells the chain may pass through, with the pin it enters, the pin it leaves by and a label
 through = [
-    (re.compile(r"sg13g2_buf_\d+$|sg13g2_dlygate\w+$"), "A", "X"),
-    (re.compile(r"sg13g2_inv_\d+$"), "A", "Y"),
-    (re.compile(r"sg13g2_IOPadIn$"), "pad", "p2c"),
-    (re.compile(r"sg13g2_IOPad(Tri)?Out\w+$|sg13g2_IOPadInOut\w+$"), "c2p", "pad"),
+    (re.compile(r"sg13g2_buf_\d+$"), "A", "X", "buffer"),
+    (re.compile(r"sg13g2_dlygate\w+$"), "A", "X", "delay cell"),
+    (re.compile(r"sg13g2_inv_\d+$"), "A", "Y", "inverter"),
+    (re.compile(r"sg13g2_IOPadIn$"), "pad", "p2c", "pad"),
+    (re.compile(r"sg13g2_IOPad(Tri)?Out\w+$|sg13g2_IOPadInOut\w+$"), "c2p", "pad", "pad"),
 ]
 flop_pattern = re.compile(r"sg13g2_sdf\w+$")
-latch_pattern = re.compile(r"sg13g2_dl\w+$")
+latch_pattern = re.compile(r"sg13g2_dl[hl]\w*$")
+gate_pattern = re.compile(r"sg13g2_and2_\d+$")
+
+# pins by which the kit's cells drive a net
+output_pins = {"X", "Y", "Z", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "p2c"}
+output_pad_pattern = re.compile(r"sg13g2_IOPad(Tri)?Out\w+$|sg13g2_IOPadInOut\w+$")
 
 # The cell models switch in zero time, so a flop behind a clock buffer, or a lockup latch, would take
 # the value its neighbour has just launched. A nanosecond from clock to output keeps them apart.
@@ -27,6 +33,7 @@ class Netlist:
         self.cells = {}
         self.loads = defaultdict(list)
         self.alias = {}
+        self.outputs = set()
         self.read(path, top)
 
     def net(self, name):
@@ -66,6 +73,8 @@ class Netlist:
                     names = names[5:]
                 for name in names[::2]:
                     ranges[name.lstrip("\\")] = width
+                    if kind == "output":
+                        self.outputs.add(name.lstrip("\\"))
             elif kind == "assign":
                 # a port that only repeats another net
                 target, source = self.signal(words[1:words.index("=")], ranges), self.signal(
@@ -132,6 +141,19 @@ class Tracer:
     def __init__(self, netlist, partitions=None):
         self.netlist = netlist
         self.partitions = partitions or {}
+        self.drivers = defaultdict(list)
+        for cell in netlist.cells.values():
+            master = cell["master"]
+            if master in self.partitions:
+                driving = self.partitions[master]
+            elif output_pad_pattern.match(master):
+                driving = output_pins | {"pad"}
+            else:
+                driving = output_pins
+            for pin, nets in cell["pins"].items():
+                if pin in driving:
+                    for net in nets:
+                        self.drivers[net].append((cell["name"], pin))
 
     def steps(self, net):
         # (kind, cell, next net) for each element the net feeds on a scan path
@@ -147,10 +169,10 @@ class Tracer:
                 kind, out = "latch", "Q"
             elif master in self.partitions and pin == "scan_in":
                 kind, out = "segment", "scan_out"
-            elif re.match(r"sg13g2_and2_\d+$", master) and "scan_out_gate" in name and pin == "A":
+            elif gate_pattern.match(master) and "scan_out_gate" in name and pin == "A":
                 kind, out = "gate", "X"
             else:
-                for pattern, entry, exit_pin in through:
+                for pattern, entry, exit_pin, _ in through:
                     if pattern.match(master) and pin == entry:
                         kind = "invert" if exit_pin == "Y" else "pass"
                         out = exit_pin
@@ -175,6 +197,7 @@ class Tracer:
         net = self.netlist.net(start)
         end = self.netlist.net(end)
         elements = []
+        passed = defaultdict(int)
         inversions = 0
         seen = set()
         while net != end:
@@ -184,7 +207,7 @@ class Tracer:
             steps = [step for step in self.steps(net)
                      if step[0] in ("flop", "latch", "segment", "gate") or self.reaches_scan(step[2], end)]
             if not steps:
-                raise TraceError(f"chain stops at net {net} after {len(elements)} elements")
+                raise TraceError(f"chain stops at net {net} after {len(elements)} elements; {self.blame(start, end)}")
             if len(steps) > 1:
                 names = ", ".join(name for _, name, _ in steps)
                 raise TraceError(f"chain forks at net {net} into {names}")
@@ -193,11 +216,87 @@ class Tracer:
                 inversions += 1
             if kind in ("flop", "latch", "segment"):
                 elements.append((kind, name))
-        return elements, inversions
+            else:
+                passed[self.label(name)] += 1
+        backward = self.trace_back(start, end)
+        if backward != elements:
+            raise TraceError(f"traced from {start} it has {len(elements)} elements, traced back from its end "
+                             f"{len(backward)}")
+        return elements, inversions, passed
+
+    def label(self, name):
+        master = self.netlist.cells[name]["master"]
+        if gate_pattern.match(master):
+            return "output gate"
+        for pattern, _, _, label in through:
+            if pattern.match(master):
+                return label
+        raise TraceError(f"{name} is a {master}, which the tracer does not follow")
+
+    def trace_back(self, start, end):
+        # Each net has one driver, so the walk back cannot fork. It stops at the first cell type it does
+        # not know, which names whatever the layout put into the chain.
+        start = self.netlist.net(start)
+        net = self.netlist.net(end)
+        elements = []
+        seen = set()
+        while net != start:
+            if net in seen:
+                raise TraceError(f"loop at net {net}, traced back from {end}")
+            seen.add(net)
+            drivers = self.drivers.get(net, [])
+            if not drivers:
+                others = ", ".join(f"{name} ({self.netlist.cells[name]['master']})"
+                                   for name, _ in self.netlist.loads.get(net, []))
+                raise TraceError(f"net {net}, traced back from {end}, has no driver that the tracer knows, "
+                                 f"and it connects to {others or 'nothing'}")
+            if len(drivers) > 1:
+                names = ", ".join(name for name, _ in drivers)
+                raise TraceError(f"net {net}, traced back from {end}, is driven by {names}")
+            name, pin = drivers[0]
+            cell = self.netlist.cells[name]
+            master = cell["master"]
+            entry = None
+            if flop_pattern.match(master) and pin == "Q":
+                elements.append(("flop", name))
+                entry = "SCD"
+            elif latch_pattern.match(master) and pin == "Q":
+                elements.append(("latch", name))
+                entry = "D"
+            elif master in self.partitions and pin == "scan_out":
+                elements.append(("segment", name))
+                entry = "scan_in"
+            elif gate_pattern.match(master) and "scan_out_gate" in name and pin == "X":
+                entry = "A"
+            else:
+                for pattern, entry_pin, exit_pin, _ in through:
+                    if pattern.match(master) and pin == exit_pin:
+                        entry = entry_pin
+            if entry is None:
+                raise TraceError(f"net {net}, traced back from {end}, is driven by pin {pin} of {name}, "
+                                 f"a {master}, which the tracer does not follow")
+            if len(cell["pins"].get(entry, [])) != 1:
+                raise TraceError(f"{name}, a {master}, has no single net on pin {entry}")
+            net = cell["pins"][entry][0]
+        elements.reverse()
+        return elements
+
+    def blame(self, start, end):
+        try:
+            self.trace_back(start, end)
+        except TraceError as error:
+            return str(error)
+        return "the walk back from its end reaches its start"
 
 
 class TraceError(Exception):
     pass
+
+
+def count_cells(passed):
+    order = ["pad", "output gate", "buffer", "delay cell", "inverter"]
+    return ", ".join(f"{passed[label]} {label}{'' if passed[label] == 1 else 's'}"
+                     for label in order if passed.get(label)) or "no other cells"
 
 
 def sdf_name(name):
@@ -239,7 +338,7 @@ def main():
 
     partition = Netlist(partition_path, "ftl_ctrl")
     try:
-        segment, segment_inversions = Tracer(partition).trace("scan_in", "scan_out")
+        segment, segment_inversions, segment_passed = Tracer(partition).trace("scan_in", "scan_out")
     except TraceError as error:
         raise SystemExit(f"FAIL: ftl_ctrl: {error}")
     segment_flops = [name for kind, name in segment if kind == "flop"]
@@ -247,7 +346,7 @@ def main():
     partition_flops = {name for name, cell in partition.cells.items() if flop_pattern.match(cell["master"])}
 
     top = Netlist(top_path, "ssr_chip")
-    tracer = Tracer(top, {"ftl_ctrl"})
+    tracer = Tracer(top, {"ftl_ctrl": partition.outputs})
     top_flops = {name for name, cell in top.cells.items() if flop_pattern.match(cell["master"])}
     copies = sorted(name for name, cell in top.cells.items() if cell["master"] == "ftl_ctrl")
     faults = []
@@ -257,7 +356,7 @@ def main():
     order = []
     for chain in range(3):
         try:
-            elements, inversions = tracer.trace(f"scan_in[{chain}]", f"scan_out[{chain}]")
+            elements, inversions, passed = tracer.trace(f"scan_in[{chain}]", f"scan_out[{chain}]")
         except TraceError as error:
             faults.append(f"chain {chain}: {error}")
             continue
@@ -282,8 +381,11 @@ def main():
                 latches += 1
             order.append(f"{chain} {position if kind == 'flop' else '-'} {kind} {name}")
         inversions += segment_inversions * len(segments)
+        for label, count in segment_passed.items():
+            passed[label] += count * len(segments)
         lines.append(f"chain {chain}: {flops} flops, {latches} lockup latches, {inversions} inversions, "
                      f"through {' '.join(segments) or 'no partition'}")
+        lines.append(f"chain {chain} also passes {count_cells(passed)}")
         lengths.append(f"+length{chain}={flops} +inversions{chain}={inversions % 2}")
         if len(segments) != 1:
             faults.append(f"chain {chain} passes through {len(segments)} controller copies")
@@ -303,7 +405,8 @@ def main():
         if not on_chain[copy]:
             faults.append(f"controller copy {copy} is on no chain")
 
-    lines.append(f"ftl_ctrl segment: {len(segment_flops)} flops, {len(segment_latches)} lockup latches")
+    lines.append(f"ftl_ctrl segment: {len(segment_flops)} flops, {len(segment_latches)} lockup latches, "
+                 f"{count_cells(segment_passed)}")
     for line in lines:
         print(line)
     for fault in faults:

@@ -195,8 +195,3 @@ module scan_shift_tb;
   end
 
 endmodule
-
-module bondpad_70x70 (
-  inout wire pad
-);
-endmodule
