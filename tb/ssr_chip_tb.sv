@@ -821,7 +821,9 @@ module ssr_chip_tb;
     reg_write(MBIST_CONTROL, 32'h1);
     begin
       longint start;
+      longint start_ns;
       start = frame_end;
+      start_ns = $time;
       reg_read(MBIST_STATUS, result);
       check(result[0], $sformatf("MBIST_STATUS %08h: not busy after the start", result));
       reg_write(COMMAND, FORMAT);
@@ -829,6 +831,9 @@ module ssr_chip_tb;
       check(status[2] && !status[0], $sformatf("STATUS %08h during MBIST", status));
       wait_irq(1000.0, "clean MBIST");
       cycles = cycle - start;
+      // the window of the clean run, for the power run in mode mbist
+      $display("FIGURE mbist_start_ns %0d", start_ns);
+      $display("FIGURE mbist_end_ns %0d", $time);
     end
     $display("FIGURE mbist_cycles %0d", cycles);
     reg_read(MBIST_STATUS, result);
