@@ -41,7 +41,8 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
 
   assign A_DOUT = read_data;
 
-  // stuck cell named by a plusarg, from the given MBIST session on
+  // stuck cell named by a plusarg, from the given MBIST session on; the name may end a path component
+  // without starting it, since a flattened netlist can prefix its instance names (u_u_state1.u_macro)
   function automatic bit named(string path, string name);
     int width;
     width = name.len();
@@ -49,7 +50,7 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
       return 0;
     for (int start = 0; start + width <= path.len(); start++) begin
       if (path.substr(start, start + width - 1) == name) begin
-        if ((start == 0 || !is_word(path[start-1])) && (start + width == path.len() || !is_word(path[start+width])))
+        if (start + width == path.len() || !is_word(path[start+width]))
           return 1;
       end
     end
