@@ -25,7 +25,8 @@ Serious
      - The controllers issue one table request at a time and wait for it. SPI access, format and table injection start
        only while the controllers are idle.
      - Assertion on every lookup in the table engine. ``tables`` mixes lookups, table writes and SPI table traffic. The
-       pipeline model (``model/table_pipeline.m``).
+       pipeline model (``model/table_pipeline.m``). ``make check-lookup`` counts five register edges on every path
+       from each copy's request to its result in the routed netlist.
    * - R2
      - With tR = 25 us and the bus idle during tR, a two-channel scrub takes (8,426 + 2,500) / 2 = 5,463 cycles a page
        against the goal of 4,800.
@@ -85,7 +86,9 @@ Serious
      - ``A_DIN`` holds about 1.05 ns and ``A_ADDR`` 0.85 ns after the clock at the slow corner, so 0.5 ns of early macro
        clock leaves about -0.22 ns on every macro input.
      - The macro clocks are planned about 1.1 ns ahead of their I/O registers.
-     - Hold and setup of the macro input and output paths at both corners in the first clock-tree run (not run yet).
+     - Sign-off's setup and hold on the routed top, every mode at both corners, which pass with the macro paths
+       among them. ``make chip-clock-check-routed`` measures the advance on the routed top at 1.13 to 1.29 ns, three
+       macros above the 1.25 ns that it allows, which stands open in ``signoff/pending``.
    * - C1
      - Both channels scrub. A checkpoint for channel 0 holds the copies while channel 1 completes. If the completion is a
        one-cycle pulse and the running command's context is not saved, it is lost and all copies wait forever in
@@ -119,8 +122,9 @@ Serious
        can merge each set into one register, and equivalence checking still passes.
      - Synthesis keeps every register, and the redundant sets carry names that mark their copy. A project script checks
        the final netlist for all three registers of each set.
-     - ``make check-redundancy`` in CI, on the synthesized, stitched and placed netlists of the top (77 sets of three
-       registers), and ``make check-redundancy-fails`` on a hand-written merged netlist.
+     - ``make check-redundancy`` in CI on the synthesized netlist of the top, and on the stitched, placed and routed
+       ones where they exist (78 sets of three registers), and ``make check-redundancy-fails`` on a hand-written
+       merged netlist.
 
 Minor
 -----
@@ -149,8 +153,8 @@ Minor
    * - R15
      - Scan shift drove random NAND commands to a fitted flash stack.
      - ``test_mode`` forces every ``CE#`` high, ``WP#`` low and the DQ drivers off.
-     - ``make scan-shift`` checks those pads throughout a shift of all three chains, and passed on the stitched
-       netlists of commit 452bc93.
+     - ``make scan-shift`` and ``make scan-shift-routed`` check those pads throughout a shift of all three chains,
+       on the stitched and on the routed netlists.
    * - R16
      - Erased pages never decode, since an all-ones sector has non-zero syndromes.
      - Data and parity are inverted on the flash, so an erased page reads as all zeros.

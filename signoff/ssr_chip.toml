@@ -115,10 +115,10 @@ reason = "loaded one register read after the header byte, eight SPI clocks befor
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "ftl_ctrl/scan_in" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches three chains after global placement"
+reason = "the flow swaps in scan flops after the floorplan and stitches three chains after global placement; each partition's scan_in, which the RTL ties to its scan_in pad, is rewired into the chain behind a flop or a lockup latch, and is read only while scan_en is 1"
 
 [[allow]]
 what = "latch"
