@@ -45,3 +45,12 @@ placed_452bc93,ftl_ctrl,detailed placement,shift,9.554,0.000,0.049,,,55651,3265,
 placed_452bc93,ssr_chip,detailed placement,func,0.301,0.000,-0.686,0.0989,,3144681,37298,54,placed_452bc93.rst
 placed_452bc93,ssr_chip,detailed placement,mbist,0.301,0.000,-0.686,0.0989,,3144681,37298,54,placed_452bc93.rst
 placed_452bc93,ssr_chip,detailed placement,shift,0.976,0.000,-0.686,0.0989,,3144681,37298,54,placed_452bc93.rst
+ssr_chip_supply_ring,ssr_chip,sign-off,func,-2.550,-38.410,0.088,,0,3202159,,55.2,ssr_chip_shift_hold.rst
+ssr_chip_supply_ring,ssr_chip,sign-off,mbist,-2.550,-38.410,0.088,,0,3202159,,55.2,ssr_chip_shift_hold.rst
+ssr_chip_supply_ring,ssr_chip,sign-off,shift,0.990,0.000,0.088,,0,3202159,,55.2,ssr_chip_shift_hold.rst
+ssr_chip_dq_gate,ssr_chip,sign-off,func,0.645,0.000,0.098,,0,3193989,40044,55.1,ssr_chip_shift_hold.rst
+ssr_chip_dq_gate,ssr_chip,sign-off,mbist,0.645,0.000,0.098,,0,3193989,40044,55.1,ssr_chip_shift_hold.rst
+ssr_chip_dq_gate,ssr_chip,sign-off,shift,0.998,0.000,0.098,,0,3193989,40044,55.1,ssr_chip_shift_hold.rst
+ssr_chip_dq_gate,ssr_chip,flat timing,func,0.672,0.000,0.107,,,,,,ssr_chip_shift_hold.rst
+ssr_chip_dq_gate,ssr_chip,flat timing,mbist,0.672,0.000,0.107,,,,,,ssr_chip_shift_hold.rst
+ssr_chip_dq_gate,ssr_chip,flat timing,shift,0.985,0.000,0.107,,,,,,ssr_chip_shift_hold.rst

@@ -87,14 +87,17 @@ front_free = inside - front.sized(um(1.5))
 report = [f"Activ {fill('fill_activ', 1, 22, 3.4, 3.4, 1.6, 1.6, front_free)}"]
 report.append(f"GatPoly {fill('fill_gatpoly', 5, 22, 5.0, 1.4, 5.0, 1.1, front_free)}")
 
-# Metal tiles of 5 x 2 um across the layer's direction, 0.42 um apart and 0.42 um from other metal, the
-# least that the kit's fill rules allow (MFil.b and MFil.c). Where they don't fit, 2 um squares follow.
+# Metal tiles of 5 x 2 um, 0.42 um apart and 0.42 um from other metal, the least that the kit's fill rules
+# allow (MFil.b and MFil.c). Metal1 and Metal2 lay them along the layer's direction, between its wires,
+# since across it three windows over the logic bands stayed under 25 %. Metal3 to Metal5 keep them across,
+# since Metal4 already stands at 53 % of the 60 % that the layer may hold. Where they don't fit, 2 um
+# squares follow.
 # The filler cells' rows then take Metal1 squares of the least width (MFil.a1), the only tile that fits
 # between two rails. A pass of those over all that is left ran for half an hour without ending.
 # With the platform's 1.2 and 1 um, Metal2 stayed at 29 %. TopMetal1 and TopMetal2 keep the platform's
 # 10 x 5 um tiles, 3 um apart and 4.9 um from other metal.
 metals = [
-    ("Metal1", 8, 2.0, 5.0, 0.42, 0.42, 0.42), ("Metal2", 10, 5.0, 2.0, 0.42, 0.42, 0.42),
+    ("Metal1", 8, 5.0, 2.0, 0.42, 0.42, 0.42), ("Metal2", 10, 2.0, 5.0, 0.42, 0.42, 0.42),
     ("Metal3", 30, 2.0, 5.0, 0.42, 0.42, 0.42), ("Metal4", 50, 5.0, 2.0, 0.42, 0.42, 0.42),
     ("Metal5", 67, 2.0, 5.0, 0.42, 0.42, 0.42), ("TopMetal1", 126, 10.0, 5.0, 3.0, 4.9, None),
     ("TopMetal2", 134, 5.0, 10.0, 3.0, 4.9, None),
@@ -106,10 +109,12 @@ for name, number, width, height, space, clearance, distance in metals:
     left = pya.Region() if distance else None
     tiles = fill("fill_" + name.lower(), number, 22, width, height, space, space, free, left)
     if distance:
-        rest = pya.Region() if number == 8 else None
+        rest = pya.Region() if number in (8, 10) else None
         tiles += fill("fill_" + name.lower() + "_small", number, 22, 2.0, 2.0, distance, distance, left, rest)
         if number == 8:
             tiles += fill("fill_metal1_least", number, 22, 1.0, 1.0, distance, distance, rest & filler_rows)
+        elif number == 10:
+            tiles += fill("fill_metal2_least", number, 22, 1.0, 1.0, distance, distance, rest)
     report.append(f"{name} {tiles}")
 
 print("fill tiles: " + ", ".join(report))
