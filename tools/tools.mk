@@ -53,6 +53,9 @@ seal_ring = $(kit_klayout) -r $(kit_scripts)/sealring.py -rd width=$(2) -rd heig
 # $(call tile_fill,IN_GDS,OUT_GDS,LOG): fill tiles inside the seal ring
 tile_fill = klayout -zz -r scripts/fill_tiles.py -rd input=$(1) -rd output=$(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 
+# $(call block_fill,IN_GDS,OUT_GDS,LOG): fill tiles inside a hardened block's outline
+block_fill = klayout -zz -r scripts/fill_tiles.py -rd input=$(1) -rd output=$(2) -rd block=1 > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+
 # $(call density,GDS,TOP,FOLDER,LOG): the kit's density rules alone
 density = python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(1) --topcell=$(2) \
   --run_dir=$(3) --density_only --density_thr=$(THREADS) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
