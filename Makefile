@@ -57,8 +57,12 @@ $(FTL)/9_route.odb: $(FTL)/8_global_route.odb flow/ftl_ctrl_detail_route.tcl
 $(FTL)/final.odb: $(FTL)/9_route.odb flow/ftl_ctrl_finish.tcl
 	$(ftl_env) SDC=constraints/ftl_ctrl/layout.sdc FROM=9_route $(call route,flow/ftl_ctrl_finish.tcl,$(FTL)/10_finish.log)
 
-$(FTL)/final.gds: $(FTL)/final.odb scripts/def_to_gds.py
-	$(call stream,$(FTL)/final.def,$(FTL_LEFS),$(PLATFORM_GDS)/sg13g2_stdcell.gds,ftl_ctrl,$@,$(FTL)/11_gds.log)
+# The block carries its own fill, which the top's fill keeps clear of. Without it u_ftl1 held 11 % Metal2
+# and left one 800 um window of the die at 24.7 %.
+$(FTL)/final.gds: $(FTL)/final.odb scripts/def_to_gds.py scripts/fill_tiles.py
+	$(call stream,$(FTL)/final.def,$(FTL_LEFS),$(PLATFORM_GDS)/sg13g2_stdcell.gds,ftl_ctrl,$(FTL)/streamed.gds,$(FTL)/11_gds.log)
+	$(call block_fill,$(FTL)/streamed.gds,$@,$(FTL)/12_fill.log)
+	grep "fill tiles" $(FTL)/12_fill.log
 
 # views for the top, each corner in a session of its own
 $(FTL)/views/ftl_ctrl.lef: $(FTL)/final.odb flow/ftl_ctrl_views.tcl constraints/ftl_ctrl/views.sdc

@@ -1,7 +1,8 @@
-"""Adds fill tiles to a die's GDS inside its seal ring: Activ and GatPoly outside every cell, and each
-metal outside the cells that draw on it and clear of the wires and vias of the top cell.
+"""Adds fill tiles to a die's GDS inside its seal ring, or to a hardened block's inside its outline: Activ and
+GatPoly outside every cell, and each metal outside the cells that draw on it and clear of the wires and vias of
+the top cell.
 
-Run as: klayout -zz -r scripts/fill_tiles.py -rd input=IN.gds -rd output=OUT.gds
+Run as: klayout -zz -r scripts/fill_tiles.py -rd input=IN.gds -rd output=OUT.gds [-rd block=1]
 """
 import pya
 
@@ -15,12 +16,18 @@ def um(value):
     return int(round(value / dbu))
 
 
-# The seal ring's inner edge bounds the fill.
-ring = pya.Region(top.begin_shapes_rec(layout.find_layer(39, 0)))
-ring.merge()
-inside = ring.holes()
-if inside.is_empty():
-    raise RuntimeError("no seal ring (39/0) in the layout")
+# The seal ring's inner edge bounds a die's fill. A block has no ring, so its fill stays 1 um inside its
+# outline, clear of the top's wires at its edge, and off TopMetal1 and TopMetal2, where the top's straps
+# and their vias reach its supply pins.
+in_block = globals().get("block", "0") == "1"
+if in_block:
+    inside = pya.Region(top.bbox()).sized(-um(1.0))
+else:
+    ring = pya.Region(top.begin_shapes_rec(layout.find_layer(39, 0)))
+    ring.merge()
+    inside = ring.holes()
+    if inside.is_empty():
+        raise RuntimeError("no seal ring (39/0) in the layout")
 
 # Outlines of the placed cells, for each layer that a cell draws on, and the top cell's own shapes with
 # those of its vias.
@@ -103,6 +110,8 @@ metals = [
     ("TopMetal2", 134, 5.0, 10.0, 3.0, 4.9, None),
 ]
 for name, number, width, height, space, clearance, distance in metals:
+    if in_block and name.startswith("TopMetal"):
+        continue
     blocked = outline[number] + top_shapes(number)
     blocked.merge()
     free = inside - blocked.sized(um(clearance))
