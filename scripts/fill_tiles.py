@@ -18,7 +18,8 @@ def um(value):
 
 # The seal ring's inner edge bounds a die's fill. A block has no ring, so its fill stays 1 um inside its
 # outline, clear of the top's wires at its edge, and off TopMetal1 and TopMetal2, where the top's straps
-# and their vias reach its supply pins.
+# and their vias reach its supply pins. Its full rows leave Activ, GatPoly and Metal1 no room that the fill
+# rules allow: a first block fill broke GFil.d, GFil.e, GFil.j and M1Fil.c, so it fills Metal2 to Metal5.
 in_block = globals().get("block", "0") == "1"
 if in_block:
     inside = pya.Region(top.bbox()).sized(-um(1.0))
@@ -91,8 +92,18 @@ for instance in top.each_inst():
         filler_rows.insert(instance.bbox())
 filler_rows.merge()
 front_free = inside - front.sized(um(1.5))
-report = [f"Activ {fill('fill_activ', 1, 22, 3.4, 3.4, 1.6, 1.6, front_free)}"]
-report.append(f"GatPoly {fill('fill_gatpoly', 5, 22, 5.0, 1.4, 5.0, 1.1, front_free)}")
+report = []
+if not in_block:
+    # Each Activ tile carries a GatPoly bar across its middle, 0.4 um past both its sides. Laid on grids of
+    # their own, the two crossed with no end cap (GFil.j) and stood closer than 1.1 um (GFil.d).
+    cell = layout.create_cell("fill_activ_gatpoly")
+    cell.shapes(layout.layer(1, 22)).insert(pya.Box(0, 0, um(3.4), um(3.4)))
+    cell.shapes(layout.layer(5, 22)).insert(pya.Box(um(-0.4), um(1.0), um(3.8), um(2.4)))
+    top.fill_region(front_free, cell.cell_index(), pya.Box(0, 0, um(5.0), um(5.0)), pya.Point(0, 0), None,
+                    pya.Vector(0, 0), None, pya.Box())
+    tiles = sum(instance.na * instance.nb if instance.is_regular_array() else 1
+                for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+    report.append(f"Activ and GatPoly {tiles}")
 
 # Metal tiles of 5 x 2 um, 0.42 um apart and 0.42 um from other metal, the least that the kit's fill rules
 # allow (MFil.b and MFil.c). Metal1 and Metal2 lay them along the layer's direction, between its wires,
@@ -110,7 +121,7 @@ metals = [
     ("TopMetal2", 134, 5.0, 10.0, 3.0, 4.9, None),
 ]
 for name, number, width, height, space, clearance, distance in metals:
-    if in_block and name.startswith("TopMetal"):
+    if in_block and (name.startswith("TopMetal") or name == "Metal1"):
         continue
     blocked = outline[number] + top_shapes(number)
     blocked.merge()
