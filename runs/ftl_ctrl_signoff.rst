@@ -43,3 +43,18 @@ mutation score 76.7%, which would not meet the bars at a release. DRC did not ch
 Before this run the partition's sign-off stood OPEN on three items: unread inputs, which now have an allowance with
 their reasons; branch coverage (87%) and mutants (73%), which the unit bench and the chip bench's new die and erase
 cases raised.
+
+Block fill
+----------
+
+One 800 um window of the die (x 1,600 to 2,400 um, y 400 to 1,200 um) held 24.71 % Metal2 against the kit's 25 %.
+It holds ``u_ftl1``, whose GDS carried no fill and only 11.4 % Metal2. The partition's GDS now gets fill tiles of its
+own, 1 um inside its outline and on Metal2 to Metal5 only. A first version that also filled Activ, GatPoly and
+Metal1 broke GFil.d (38,604 markers), GFil.e (1,709), GFil.j (5,808) and M1Fil.c (189) in the block's DRC: its full
+rows leave those layers no room that the fill rules allow. With Metal2 to Metal5 alone the partition holds 15.6 %
+Metal2, 22.2 % Metal3, 26.7 % Metal4 and 48.0 % Metal5, and its whole sign-off passed again on that GDS (commit
+``1207794``)::
+
+  PASS  lvs          8 of 8 items passed, 200 s
+  PASS  drc          3 of 3 items passed, 445 s
+  SIGNOFF PASS ftl_ctrl: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
