@@ -1,0 +1,115 @@
+ssr_chip sign-off
+=================
+
+The top was signed off whole (``signoff run signoff/ssr_chip.toml -j 8 --record``) on the routed database that the
+flow of commit ``94d0fa7`` built, with the RTL frozen at ``e6ee40f``. Its decks were run again (``--only
+drc,lvs,levels,macros``) on the GDS that the fill of commit ``1207794`` made from the same database, with the
+partition's GDS carrying its own fill. These are the checks as they stood:
+
+===========================  ===========================================================================
+Group                        Result
+===========================  ===========================================================================
+project                      lock passes
+function                     design, bench (13 items), coverage, mutants and gatesim (16 items) pass
+logic                        size, structure, crossings (16), equiv and rtl pass
+timing                       corners, parasitics, slack (69), clocks (27), sdc (34), constrained (26)
+                             and exceptions pass; electrical is open on the DQ pads' load
+layout                       placement, macros, grid, routing, antenna, power and ir pass
+decks                        LVS passes every pin, port, open and short item and fails only inside
+                             ``ftl_ctrl``, for want of the partition's own passing run on the same GDS
+                             at the time; DRC is open (below)
+===========================  ===========================================================================
+
+The kit's deck in the whole run, on the GDS of the earlier fill, marked:
+
+=====================================  ========  ================================================================
+Rule                                   Markers   Where and why
+=====================================  ========  ================================================================
+Pad.fR_M2 to Pad.fR_TM2 (recommended)  1,149     the metal exits of every bond pad, which stands at the kit's
+                                                 70 um offset below its pad; not yet understood
+TM1Fil.c, TM2Fil.c                     298, 514  fill tiles 2.6 um from the seal ring's TopMetal rings, against
+                                                 3 um: the fill is bounded by the EdgeSeal layer
+M1Fil.c to M5Fil.c, AFil.c1, GFil.d    10, 4, 6  the same at the seal ring's corners
+Slt.c.TM2                              3         the VDD straps to the three north and south VDD pads are 65 um
+                                                 of TopMetal2, where 30 um is the most without slits
+M2Fil.h                                1         one 800 um window at 24.71 % Metal2, which held the partition
+                                                 with no fill of its own
+=====================================  ========  ================================================================
+
+The partition's fill and the nested Activ and GatPoly tiles went into the GDS that the decks were run on again.
+
+Timing, function and layout
+---------------------------
+
+Every mode was timed at the slow, typical and fast corners on extracted parasitics. Setup slack is +0.645 ns in
+func and mbist and +0.998 ns in shift at the slow corner, hold +0.098 ns at the fast corner, with 46,200 endpoints
+timed and 20 exceptions. The bench, its coverage and 50 mutants pass on the RTL, and every run passes on the
+synthesized and the final netlist from three random starts and from all ones (gatesim). The final netlist is proved
+equal to the synthesized one and to the RTL. Placement, macros, grid, routing (no marker, no open, no short) and
+antennas pass, and power is 63.0 mW on the functional workload with a static drop of 0.131 % on VDD and 0.189 % on
+VSS. The only open item among these is the DQ pads' load (``electrical``), which ``signoff/pending`` lists.
+
+The second power run (``signoff run signoff/ssr_chip_mbist.toml --only power,ir``) takes the clean MBIST of the
+first mbist run as its workload, from 22,335 to 124,635 ns, in mode mbist: 103.2 mW, 68.7 mW of it in the macros,
+and a static drop of 0.359 % on VDD and 0.520 % on VSS. Both power figures rest on the partitions' Liberty power
+and on activity from a zero-delay run, so they are estimates.
+
+Equivalence and the partitions' scan inputs
+-------------------------------------------
+
+The first whole run failed ``equiv`` and ``rtl`` on one macro input::
+
+  fail macros: 1 of 3332 macro inputs differ from the synthesised netlist: u_ftl2/scan_in
+
+The RTL ties each partition's ``scan_in`` to its scan input pad, and the flow rewires it into its chain behind a
+flop or, for ``u_ftl2``, a lockup latch that has no partner in the synthesized netlist. The input is read only
+while ``scan_en`` is 1, so ``[[inserted]]`` now holds ``ftl_ctrl/scan_in`` at 0 beside ``scan_en``, and both checks
+pass (``equiv`` in 32 s, ``rtl`` in 267 s).
+
+A GDS that was not the database's
+---------------------------------
+
+The same first run read a GDS whose cells did not stand where the database had them (in the one row compared, an
+antenna diode 7 um away), written by a GDS build that overlapped a rebuild of the layout, and its LVS reported
+38,441 opens and 7,494 shorts, VDD with VSS among them. The GDS was streamed again from
+the final DEF and checked cell by cell against it before the decks ran again. ``make chip-gds`` rebuilds it whenever
+the routed database changes, so only a hand-run stage could leave it behind.
+
+Fill
+----
+
+Fifteen 800 um windows over the logic bands were under the kit's 25 % on Metal1, Metal2 and Metal5 after the first
+fill. Tiles set 0.42 um apart, Metal1 and Metal2 tiles laid along their layer's direction and least-width squares
+in the filler cells' rows on Metal1 and in the rest of Metal2 left one window, at 24.71 % Metal2, over the partition
+``u_ftl1``, whose GDS had no fill and 11.4 % Metal2. The partition now carries fill of its own
+(``ftl_ctrl_signoff.rst``), which adds about 4,500 um2 of Metal2 to that window, where 1,845 um2 was missing. The partition's first fill showed that the Activ and GatPoly tiles, each laid on
+a grid of its own, broke GFil.d and GFil.j where they met. The die's fill laid them the same way, although its deck
+marked only six GFil.d markers, at a corner of the seal ring. Each Activ tile now carries its GatPoly bar across its
+middle, which a 200 um trial region passed without a marker where the two separate grids gave 2,744.
+
+The project's own checks
+------------------------
+
+Run on the same routed database (``make own-checks``):
+
+=========================================  =================================================================
+Check                                      Result
+=========================================  =================================================================
+Flat timing, func, mbist, shift            setup +0.672 / +0.672 / +0.985 ns (slow), hold +0.107 ns (fast),
+                                           boundary paths of the copies +0.765 ns setup, +0.206 ns hold
+Scan shift on the routed netlists          three chains of 2,303, 2,303, 2,302 flops shifted, flash pins quiet
+Four-state reset, routed netlists          21 of 21 control outputs known from the first cycle
+Lookup stages                              five register edges on every path from each copy through all six
+                                           table macros
+Clock tree, routed                         port registers within 0.113 ns of the mean; partitions within
+                                           0.049 ns; SRAM advance 1.127 to 1.287 ns, three over 1.25 (open)
+Floorplan                                  54.2 % placed, copies 803 um apart, chains 1,830 / 1,830 / 1,829
+                                           top flops, layers and pins as planned
+Pad order                                  every side as the specification's table
+Triplicated registers                      78 sets of three in the synthesized, stitched, placed and routed
+                                           netlists
+=========================================  =================================================================
+
+Each check also failed, as it must, on its bad input. Flat timing runs in OpenSTA on SPEF files that the router
+extracts at one nominal corner, so its slow and fast figures share parasitics, while sign-off scales them by 1.12
+and 0.88.
