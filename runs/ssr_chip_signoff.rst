@@ -36,7 +36,11 @@ M2Fil.h                                1         one 800 um window at 24.71 % Me
                                                  with no fill of its own
 =====================================  ========  ================================================================
 
-The partition's fill and the nested Activ and GatPoly tiles went into the GDS that the decks were run on again.
+The partition's fill and the nested Activ and GatPoly tiles went into the GDS that the decks were run on again. There
+LVS passes whole, the partition's inside included now that its own run passes on the same GDS::
+
+  PASS  macros       15 of 15 items passed, 242 s
+  PASS  lvs          27 of 27 items passed, 2681 s
 
 Timing, function and layout
 ---------------------------
