@@ -42,6 +42,12 @@ LVS passes whole, the partition's inside included now that its own run passes on
   PASS  macros       15 of 15 items passed, 242 s
   PASS  lvs          27 of 27 items passed, 2681 s
 
+The deck's parts that had ended by then on the final GDS mark no density window, so the partition's fill closed the
+last Metal2 window. They mark the same pad exits, fill beside the seal ring and wide straps as before, and two rules
+that the earlier GDS did not break: M1.d, 22 Metal1 pieces of 0.06 um2 at the partitions' west edges, and M3.d, one
+such Metal3 piece inside ``u_ftl0``'s outline. The cause of these two is not known yet. The front-end deck and two
+of the extra decks were still running, so DRC on the final GDS is not complete in this record.
+
 Timing, function and layout
 ---------------------------
 
