@@ -1,5 +1,7 @@
 name,figure,value
 ftl_ctrl,bench_mbist_cycles,10249
+ftl_ctrl,bench_mbist_end_ns,124635
+ftl_ctrl,bench_mbist_start_ns,22335
 ftl_ctrl,bench_page_clear_cycles,4403
 ftl_ctrl,cell_area_um2,60132.8
 ftl_ctrl,core_area_um2,101483
