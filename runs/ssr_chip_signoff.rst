@@ -56,7 +56,7 @@ func and mbist and +0.998 ns in shift at the slow corner, hold +0.098 ns at the 
 timed and 20 exceptions. The bench, its coverage and 50 mutants pass on the RTL, and every run passes on the
 synthesized and the final netlist from three random starts and from all ones (gatesim). The final netlist is proved
 equal to the synthesized one and to the RTL. Placement, macros, grid, routing (no marker, no open, no short) and
-antennas pass, and power is 63.0 mW on the functional workload with a static drop of 0.131 % on VDD and 0.189 % on
+antennas pass, and power is 63.0 mW on the functional workload with a static drop of 0.146 % on VDD and 0.152 % on
 VSS. The only open item among these is the DQ pads' load (``electrical``), which ``signoff/pending`` lists.
 
 The second power run (``signoff run signoff/ssr_chip_mbist.toml --only power,ir``) takes the clean MBIST of the
