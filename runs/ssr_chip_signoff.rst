@@ -20,7 +20,9 @@ decks                        LVS passes every pin, port, open and short item and
                              at the time; DRC is open (below)
 ===========================  ===========================================================================
 
-The kit's deck in the whole run, on the GDS of the earlier fill, marked:
+The whole run ends ``SIGNOFF FAIL ssr_chip (not signed off): 26 passed; failed: drc, lvs, levels; open:
+electrical``, where ``levels`` found no run of the partition on the GDS it read. Its deck, on the GDS of the earlier
+fill, took 170 minutes and marked:
 
 =====================================  ========  ================================================================
 Rule                                   Markers   Where and why
@@ -30,6 +32,8 @@ Pad.fR_M2 to Pad.fR_TM2 (recommended)  1,149     the metal exits of every bond p
 TM1Fil.c, TM2Fil.c                     298, 514  fill tiles 2.6 um from the seal ring's TopMetal rings, against
                                                  3 um: the fill is bounded by the EdgeSeal layer
 M1Fil.c to M5Fil.c, AFil.c1, GFil.d    10, 4, 6  the same at the seal ring's corners
+GFil.j                                 57,753    GatPoly fill crossing Activ fill with no end cap, both on grids
+                                                 of their own
 Slt.c.TM2                              3         the VDD straps to the three north and south VDD pads are 65 um
                                                  of TopMetal2, where 30 um is the most without slits
 M2Fil.h                                1         one 800 um window at 24.71 % Metal2, which held the partition
@@ -93,8 +97,8 @@ fill. Tiles set 0.42 um apart, Metal1 and Metal2 tiles laid along their layer's 
 in the filler cells' rows on Metal1 and in the rest of Metal2 left one window, at 24.71 % Metal2, over the partition
 ``u_ftl1``, whose GDS had no fill and 11.4 % Metal2. The partition now carries fill of its own
 (``ftl_ctrl_signoff.rst``), which adds about 4,500 um2 of Metal2 to that window, where 1,845 um2 was missing. The partition's first fill showed that the Activ and GatPoly tiles, each laid on
-a grid of its own, broke GFil.d and GFil.j where they met. The die's fill laid them the same way, although its deck
-marked only six GFil.d markers, at a corner of the seal ring. Each Activ tile now carries its GatPoly bar across its
+a grid of its own, broke GFil.d and GFil.j where they met. The die's fill laid them the same way, and the whole run's deck
+marked 57,753 GFil.j markers on it, with six GFil.d at a corner of the seal ring. Each Activ tile now carries its GatPoly bar across its
 middle, which a 200 um trial region passed without a marker where the two separate grids gave 2,744.
 
 The project's own checks
