@@ -110,11 +110,19 @@ foreach inst [$block getInsts] {
     if {$ring_net eq $name && (($north && $ry0 > [[$inst getBBox] yMin] - 40 * $micron) || (!$north && $ry1 < [[$inst getBBox] yMax] + 40 * $micron))} break
   }
   set swire [odb::dbSWire_create [$block findNet $name] ROUTED]
+  # The VDD pin is 65 um wide, and TopMetal2 wider than 30 um in both directions needs slits (Slt.c.TM2):
+  # three straps of 17 um, 7 um apart, span the pin.
   if {$name eq "VDD"} {
     lassign [nearest [pin_boxes $inst vdd TopMetal2] $ry0 $ry1] x0 y0 x1 y1
     if {$north} { set y0 $ry0 } else { set y1 $ry1 }
-    odb::dbSBox_create $swire [$tech findLayer TopMetal2] $x0 $y0 $x1 $y1 STRIPE
-    incr pad_straps
+    set finger [expr {17 * $micron}]
+    set gap [expr {(($x1 - $x0) - 3 * $finger) / 2}]
+    if {$gap < 5 * $micron} { error "VDD pad pin of [$inst getName] too narrow for three straps" }
+    foreach i {0 1 2} {
+      set fx [expr {$x0 + $i * ($finger + $gap)}]
+      odb::dbSBox_create $swire [$tech findLayer TopMetal2] $fx $y0 [expr {$fx + $finger}] $y1 STRIPE
+      incr pad_straps
+    }
     continue
   }
   lassign [nearest [pin_boxes $inst vss TopMetal1] $ry0 $ry1] bx0 by0 bx1 by1

@@ -29,6 +29,24 @@ else:
     inside = ring.holes()
     if inside.is_empty():
         raise RuntimeError("no seal ring (39/0) in the layout")
+    # The ring's metals and Activ step inwards past EdgeSeal at its corners, and fill bounded by EdgeSeal
+    # alone stood 0.5 um from its TopMetal1 and TopMetal2 (TM1Fil.c, TM2Fil.c ask 3 um) and too near its
+    # corner steps on every layer. Fill keeps 6 um from all that the ring draws, beyond the 4.9 um that
+    # the seal ring rules ask of Activ.
+    edge = layout.find_layer(39, 0)
+    seal = pya.Region()
+    for instance in top.each_inst():
+        cell = layout.cell(instance.cell_index)
+        if cell.bbox_per_layer(edge).empty():
+            continue
+        # drawn layers only: a boundary layer of the ring's cell covers the whole die
+        for index, info in zip(layout.layer_indexes(), layout.layer_infos()):
+            if info.datatype == 0:
+                seal.insert(pya.Region(cell.begin_shapes_rec(index)).transformed(instance.cplx_trans))
+    if seal.is_empty():
+        raise RuntimeError("no seal ring cell in the layout")
+    seal.merge()
+    inside -= seal.sized(um(6.0))
 
 # Outlines of the placed cells, for each layer that a cell draws on, and the top cell's own shapes with
 # those of its vias.
