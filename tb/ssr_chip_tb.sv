@@ -401,6 +401,15 @@ module ssr_chip_tb;
     end
   endtask
 
+  task automatic wait_busy(int channel, real limit_us, string what);
+    realtime deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    while ((channel == 0 ? nand0_rb_n : nand1_rb_n) !== 1'b0 && $realtime < deadline)
+      @(posedge clk);
+    if ((channel == 0 ? nand0_rb_n : nand1_rb_n) !== 1'b0)
+      give_up($sformatf("time-out: %s, channel %0d never became busy within %0.0f us", what, channel, limit_us));
+  endtask
+
   task automatic finish_command(real limit_us, int expected, string what, output logic [31:0] status);
     logic [31:0] causes;
     wait_irq(limit_us, what);
@@ -449,6 +458,10 @@ module ssr_chip_tb;
 
   function automatic int programs_done();
     return flash00.programs + flash01.programs + flash10.programs + flash11.programs;
+  endfunction
+
+  function automatic int array_reads();
+    return flash00.array_reads + flash01.array_reads + flash10.array_reads + flash11.array_reads;
   endfunction
 
   function automatic void flash_errors(int low, int high);
@@ -681,6 +694,7 @@ module ssr_chip_tb;
 
   task automatic format_tables();
     run_command(FORMAT, 0, 0, 400.0, RESULT_OK, "format");
+    expect_reg(ERASE_BASE, 32'hff, 32'h0, "erase base after format");
   endtask
 
   // smoke: reset and register defaults
@@ -703,6 +717,7 @@ module ssr_chip_tb;
     logic [31:0] status;
     logic [31:0] data;
     int          flips_before;
+    int          reads_before;
     int          bytes_before;
     longint      first_cycle;
     longint      last_cycle;
@@ -729,12 +744,17 @@ module ssr_chip_tb;
     reg_write(CODEC_FAILS, 0);
     flash_errors(0, 8);
     flips_before = flips_delivered();
+    reads_before = array_reads();
     expect_pages(0, 8);
     start_command(PLAYBACK, 0, 8);
     finish_command(2000.0, RESULT_OK, "playback", status);
     wait_playback(8, 100.0, "playback");
     expect_reg(CODEC_BITS, 32'h0000_ffff, flips_delivered() - flips_before, "bits corrected in playback");
     expect_reg(CODEC_FAILS, 32'hffff_ffff, 32'h0, "no uncorrectable sector in playback");
+
+    // each channel reads pages 0 to 3 of a block written to page 7, so its fourth read must end the cache sequence
+    check(array_reads() - reads_before == 8,
+          $sformatf("playback of 8 pages made %0d array reads", array_reads() - reads_before));
 
     step("steady scrub of both channels, eight errors in every sector, tR 25 us");
     reg_write(CODEC_BITS, 0);
@@ -972,8 +992,34 @@ module ssr_chip_tb;
     expect_recoveries(0, 0, 1, "upset in a walk");
     reg_read(VOTE_FLAGS, data);
     check(data[1:0] == 2'b00, $sformatf("upset in copy 2 flagged copies %03b", data[2:0]));
-
     flash_errors(0, 0);
+
+    // in the first allocation of a record copy 1 alone is moved from slot 0 to slot 2, the other buffer of
+    // channel 0, so its erase command differs from the vote in the slot and nowhere else
+    step("copy 1's allocation moved to the other buffer of its channel");
+    reg_write(RECOVERY_COUNTS, 0);
+    reg_write(VOTE_FLAGS, 0);
+    feed_pages(2, 1);
+    begin
+      int earlier;
+      earlier = source.sent;
+      start_command(RECORD, 2, 1);
+      while (source.sent < earlier + PAGE_BYTES)
+        @(posedge clk);
+    end
+    repeat (500) @(posedge clk);
+    inject(1, 3, 17, 0);
+    inject(1, 3, 18, 0);
+    inject(1, 3, 21, 0);
+    inject(1, 3, 22, 0);
+    inject(1, 3, 30, 0);
+    expect_reg(VOTE_FLAGS, 32'h7, 32'h0, "copy 1 moved to slot 2 during the allocation");
+    wait_busy(0, 400.0, "erase after an allocation");
+    expect_reg(VOTE_FLAGS, 32'h7, 32'h2, "erase command of copy 1 for slot 2");
+    check(nand0_rb_n === 1'b0, "the erase ended before VOTE_FLAGS was read");
+    finish_command(1000.0, RESULT_OK, "record with copy 1 on another slot", status);
+    check_programmed(2, 1, 2, 1);
+    expect_recoveries(0, 1, 0, "copy 1 on another slot");
   endtask
 
   // tables: single and double errors, writes to the same word, lookups beside SPI table traffic
@@ -1115,6 +1161,45 @@ module ssr_chip_tb;
     feed_pages(6, 2);
     run_command(RECORD, 8, 2, 1000.0, RESULT_OK, "record after a record that ended early");
     check_programmed(8, 2, 6, 2);
+
+    // channel 1's allocation reads row 0 of the second state macro first, just after channel 0's erase starts
+    step("an allocation meets a double error while the other channel erases");
+    table_read(5, 0, word, status);
+    clean = word;
+    table_access(2, 5, 0, '0, 7, status);
+    table_access(2, 5, 0, '0, 44, status);
+    reg_write(TABLE_ERROR, 0);
+    feed_pages(1, 2);
+    begin
+      int erases_before;
+      erases_before = flash10.erases + flash11.erases;
+      start_command(RECORD, 12, 2);
+      wait_busy(0, 600.0, "erase of the first allocation");
+      expect_reg(TABLE_ERROR, 32'h8000_1fff, 32'h8000_0000 | (5 << 10), "double error met during the erase");
+      check(nand0_rb_n === 1'b0, "the erase ended before TABLE_ERROR was read");
+      finish_command(1000.0, RESULT_TABLE_ERROR, "record whose allocation meets a double error", status);
+      check(flash10.erases + flash11.erases == erases_before, "channel 1 erased a block after its allocation failed");
+    end
+    source.flush();
+
+    // the command has stopped when the erase times out, which must still name its logical block
+    step("the same, with channel 0's erase timing out");
+    reg_write(TIMEOUT, 32'd5000);
+    reg_write(IRQ_STATUS, 32'(1) << IRQ_TIMEOUT);
+    flash00.stuck = 1;
+    flash01.stuck = 1;
+    feed_pages(3, 2);
+    run_command(RECORD, 16, 2, 1000.0, RESULT_TABLE_ERROR, "record whose erase times out after a double error");
+    source.flush();
+    expect_reg(FAIL_BLOCK, 32'h1fff, 32'd16, "block of the erase that timed out");
+    expect_irq_bit(IRQ_TIMEOUT, 1, "erase that timed out");
+    check(nand0_ce_n == 2'b11, "chip enable of the stuck die still low");
+    flash00.release_stuck();
+    flash01.release_stuck();
+    reg_write(TIMEOUT, 32'h0020_0000);
+    table_access(1, 5, 0, word_data(clean), 0, status);
+    table_read(5, 0, word, status);
+    check(word == clean && status[5:3] == 3'b000, "state word of channel 1 restored");
   endtask
 
   // resets: rst_n, each soft reset, a cut frame, first access after each
@@ -1172,13 +1257,14 @@ module ssr_chip_tb;
     run_command(RECORD, 0, 2, 1000.0, RESULT_OK, "record after rst_n");
     check_programmed(0, 2, 1, 2);
 
+    // the reset falls in the first page, so the next record's first page takes the buffer of the aborted one
     step("record reset in mid-record");
     feed_pages(0, 4);
     start_command(RECORD, 2, 4);
     begin
       int earlier;
       earlier = source.sent;
-      while (source.sent < earlier + 6000)
+      while (source.sent < earlier + 2000)
         @(posedge clk);
     end
     reg_write(CONTROL, 32'h1);
@@ -1355,17 +1441,20 @@ module ssr_chip_tb;
     check(entry[27] && entry[12:0] == 13'd2, $sformatf("logical block 2 maps to %07h", entry));
     check_programmed(2, 1, 0, 1);
 
-    step("a die that never becomes ready");
+    // channel 1's read is sent after channel 0's, so its timeout is the last failure
+    step("a die on each channel that never becomes ready");
     reg_write(TIMEOUT, 32'd30000);
     reg_write(IRQ_STATUS, 32'h3ff);
+    flash00.stuck = 1;
     flash10.stuck = 1;
-    run_command(SCRUB, 0, 2, 2000.0, RESULT_TIMEOUT, "scrub of a stuck die");
-    expect_reg(FAIL_BLOCK, 32'h1fff, 32'd1, "block of the stuck die");
-    expect_irq_bit(IRQ_TIMEOUT, 1, "stuck die");
-    check(nand1_ce_n == 2'b11, "chip enable of the stuck die still low");
+    run_command(SCRUB, 0, 2, 2000.0, RESULT_TIMEOUT, "scrub of two stuck dies");
+    expect_reg(FAIL_BLOCK, 32'h1fff, 32'd1, "block of the last stuck die");
+    expect_irq_bit(IRQ_TIMEOUT, 1, "stuck dies");
+    check(nand0_ce_n == 2'b11 && nand1_ce_n == 2'b11, "chip enable of a stuck die still low");
+    flash00.release_stuck();
     flash10.release_stuck();
     reg_write(TIMEOUT, 32'h0020_0000);
-    run_command(SCRUB, 0, 2, 1000.0, RESULT_OK, "scrub after the die recovered");
+    run_command(SCRUB, 0, 2, 1000.0, RESULT_OK, "scrub after the dies recovered");
 
     step("a record stream that meets full page buffers, then overruns them");
     flash_times(3000.0, 20000.0, 300000.0);
