@@ -290,7 +290,8 @@ Unlisted addresses read zero and ignore writes. RW1C bits are cleared by writing
    * - 0x0C
      - ``FAIL_BLOCK``
      - RO
-     - [12:0] logical block of the last failure
+     - [12:0] logical block of the last program failure or die time-out, also of a time-out that completes after
+       the command has stopped for another cause
    * - 0x0D
      - ``SCRUB_WORST``
      - RO
@@ -363,7 +364,7 @@ Unlisted addresses read zero and ignore writes. RW1C bits are cleared by writing
      - RO
      - [0] overrun seen (a write clears it), [1] record open
 
-``irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, bit by bit. It is an asynchronous level.
+``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. It is an asynchronous level.
 
 Host commands
 -------------
