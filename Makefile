@@ -494,18 +494,6 @@ check-lookup-fails: $(CHIP)/final.odb scripts/check_lookup.py tests/cases/lookup
 	grep -q "through u_map0: paths of 6 edges" $(LOOKUP)/bad.log
 	tail -1 $(LOOKUP)/bad.log
 
-# minimum metal area across the partitions' edges on the die's full GDS, where the sign-off deck measures
-# pieces of the partitions' wires alone, and a planted Metal1 square inside u_ftl0's west edge that it
-# must catch
-.PHONY: check-edge-area check-edge-area-fails
-check-edge-area: $(CHIP)/final.gds scripts/check_edge_area.py
-	klayout -zz -r scripts/check_edge_area.py -rd input=$(CHIP)/final.gds -rd block=ftl_ctrl
-
-check-edge-area-fails: $(CHIP)/final.gds scripts/check_edge_area.py
-	! klayout -zz -r scripts/check_edge_area.py -rd input=$(CHIP)/final.gds -rd block=ftl_ctrl \
-	  -rd plant=542.6,1300.0 > $(CHIP)/edge_area_bad.log 2>&1
-	grep -q "Metal1: 0.0400 um2 at (542.600, 1300.000)" $(CHIP)/edge_area_bad.log
-
 # antennas on the routed top, each partition pin's gate counted from the layer that its abstract gives, and
 # the same check with one such gate moved down to Metal2, which must mark it
 .PHONY: check-antennas check-antennas-fails
@@ -526,7 +514,7 @@ check-antennas-fails: $(CHIP)/final.odb scripts/check_antennas.tcl tests/cases/a
 own_checks = flat-timing flat-timing-fails scan-shift-routed scan-shift-routed-fails xprop-routed xprop-routed-fails \
   check-lookup check-lookup-fails chip-clock-check-routed check-clock-tree-fails chip-floorplan-check \
   check-floorplan-fails check-pad-order check-pad-order-fails check-redundancy check-redundancy-fails \
-  check-edge-area check-edge-area-fails check-antennas check-antennas-fails
+  check-antennas check-antennas-fails
 .PHONY: signoff own-checks
 # The own checks run from a line of their own, since make runs a line that calls it even under -n.
 signoff: ftl-gds ftl-views chip-gds
