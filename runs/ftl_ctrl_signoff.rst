@@ -58,3 +58,13 @@ Metal2, 22.2 % Metal3, 26.7 % Metal4 and 48.0 % Metal5, and its whole sign-off p
   PASS  lvs          8 of 8 items passed, 200 s
   PASS  drc          3 of 3 items passed, 445 s
   SIGNOFF PASS ftl_ctrl: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+After the bench's new checks
+----------------------------
+
+The bench gained checks for surviving mutants (``tb/README.rst``), and the whole sign-off was run again at commit
+``30f68c4`` on the same layout and GDS (``signoff run signoff/ftl_ctrl.toml -j 6 --record``, 10.5 minutes). It ends
+``SIGNOFF PASS ftl_ctrl: 27 passed``, with record not applicable since the run wrote the figures. Slack, power and IR
+drop are unchanged. The chip bench alone now catches 83.3% of all mutants and 95% of the control mutants, where it
+caught 76.7% and 85% before, and covers 93.4% of the lines and 90.9% of the branches; the three that survive in this
+draw (13, 21 and 26) are explained in ``tb/README.rst``.

@@ -54,3 +54,9 @@ ssr_chip_dq_gate,ssr_chip,sign-off,shift,0.998,0.000,0.098,,0,3193989,40044,55.1
 ssr_chip_dq_gate,ssr_chip,flat timing,func,0.672,0.000,0.107,,,,,,ssr_chip_shift_hold.rst
 ssr_chip_dq_gate,ssr_chip,flat timing,mbist,0.672,0.000,0.107,,,,,,ssr_chip_shift_hold.rst
 ssr_chip_dq_gate,ssr_chip,flat timing,shift,0.985,0.000,0.107,,,,,,ssr_chip_shift_hold.rst
+ssr_chip_pad_straps,ssr_chip,sign-off,func,0.655,0.000,0.094,,0,3191769,40024,55.0,ssr_chip_signoff.rst
+ssr_chip_pad_straps,ssr_chip,sign-off,mbist,0.655,0.000,0.094,,0,3191769,40024,55.0,ssr_chip_signoff.rst
+ssr_chip_pad_straps,ssr_chip,sign-off,shift,0.997,0.000,0.094,,0,3191769,40024,55.0,ssr_chip_signoff.rst
+ssr_chip_pad_straps,ssr_chip,flat timing,func,0.619,0.000,0.107,,,,,,ssr_chip_signoff.rst
+ssr_chip_pad_straps,ssr_chip,flat timing,mbist,0.619,0.000,0.107,,,,,,ssr_chip_signoff.rst
+ssr_chip_pad_straps,ssr_chip,flat timing,shift,0.985,0.000,0.107,,,,,,ssr_chip_signoff.rst

@@ -10,7 +10,7 @@ ftl_ctrl,excepted_endpoints,0
 ftl_ctrl,exceptions,2
 ftl_ctrl,hold_slack_ns,0.069638
 ftl_ctrl,period_ns,10
-ftl_ctrl,power_mw,2.61607
+ftl_ctrl,power_mw,2.61608
 ftl_ctrl,setup_slack_ns,0.558449
 ftl_ctrl,synth_cells,2839
 ftl_ctrl,timed_endpoints,3154
@@ -19,17 +19,17 @@ ssr_chip,bench_mbist_cycles,10249
 ssr_chip,bench_mbist_end_ns,124635
 ssr_chip,bench_mbist_start_ns,22335
 ssr_chip,bench_page_clear_cycles,4403
-ssr_chip,cell_area_um2,691149
+ssr_chip,cell_area_um2,688929
 ssr_chip,core_area_um2,5.79911e+06
 ssr_chip,die_area_um2,9.72987e+06
 ssr_chip,excepted_endpoints,5700
 ssr_chip,exceptions,20
-ssr_chip,hold_slack_ns,0.097676
+ssr_chip,hold_slack_ns,0.093926
 ssr_chip,max_delays_ns,10
 ssr_chip,multicycles,3
 ssr_chip,period_ns,10
-ssr_chip,power_mw,63.0311
-ssr_chip,setup_slack_ns,0.644961
+ssr_chip,power_mw,70.8524
+ssr_chip,setup_slack_ns,0.655366
 ssr_chip,synth_cells,29471
 ssr_chip,timed_endpoints,46200
-ssr_chip,wire_length_um,5.45905e+06
+ssr_chip,wire_length_um,5.46203e+06

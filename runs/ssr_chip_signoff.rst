@@ -1,6 +1,117 @@
 ssr_chip sign-off
 =================
 
+Second whole run
+----------------
+
+The top was signed off whole again in run ``ssr_chip_pad_straps`` (``signoff run signoff/ssr_chip.toml -j 10
+--record``, from a clean worktree of commit ``f86e2bb``) on the layout that the flow of commit ``0641566`` built, with
+the RTL still frozen at ``e6ee40f``. That flow split the north and south VDD pad straps into fingers and kept the fill
+clear of the seal ring; the rest of the flow is the first run's. It ends::
+
+  PASS  lvs          27 of 27 items passed, 2594 s
+  PASS  drc          3 of 3 items passed, 7285 s
+          note: not counted: 1062 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF OPEN ssr_chip (not signed off): 28 passed; open: antenna, electrical; not applicable: frozen, rebuilt,
+  faults, record
+
+The run took 122 minutes, 121 of them in the decks. Both open items stand in ``signoff/pending``: the DQ pads' load of
+10.29 pF against the 10 pF at which the kit's bidirectional pads' tables end, and one antenna item that is a fault of
+the check (below).
+
+===========================  ===========================================================================
+Group                        Result
+===========================  ===========================================================================
+project                      lock passes
+function                     design, bench (13 items), coverage (97.1 % of lines, 95.2 % of branches),
+                             mutants and gatesim (16 items) pass
+logic                        size (27,875 cells), structure, crossings (16), equiv and rtl pass
+timing                       corners, parasitics, slack (69), clocks (27), sdc (34), constrained (26)
+                             and exceptions pass; electrical is open on the DQ pads' load
+layout                       placement, macros, grid, routing and ir pass, power passes at 70.9 mW;
+                             antenna is open on one partition pin (below)
+decks                        DRC passes with the density rules, LVS passes all 27 items, and levels
+                             finds the partition's own passing run on the same GDS
+===========================  ===========================================================================
+
+============================================  ==========================================
+Figure                                        Value
+============================================  ==========================================
+Setup slack, func and mbist, slow corner      +0.655 ns
+Setup slack, shift, slow corner               +0.997 ns
+Hold slack, every mode, fast corner           +0.094 ns
+Port skew of clk, slow corner                 0.130 ns (at most 0.5)
+Placed cells, utilization                     40,024, 55.0 %
+Static IR drop, functional workload           VDD 0.170 %, VSS 0.188 % (at most 2.5 %)
+Power, functional workload, typical corner    70.9 mW, 29.9 mW of it in the pads
+============================================  ==========================================
+
+Power rose from the first run's 63.0 mW, and the MBIST run's from 103.2 to 111.0 mW, 76.6 mW of it in the macros
+where the first run had 68.7 mW. The workloads are the same bench runs over the same windows; the cause has not been
+analysed. Both figures rest on the partitions' Liberty power and on activity from a zero-delay run, so they are
+estimates. The second power run (``signoff run signoff/ssr_chip_mbist.toml --only power,ir``) gives a static drop of
+0.554 % at most.
+
+Every rule that the first run's deck marked is gone, but the bond pads' exits, which sign-off notes and does not count
+(1,062 markers where the kit's bond pad meets its I/O cell). The extra rules that the kit's deck adds at a release ran
+too, and mark two minimum-area rules that the run does not count: M1.d at 22 Metal1 via landings of 0.06 um2 on the
+west edges of the three copies, and M3.d at one Metal3 piece inside ``u_ftl0``'s south edge. Each copy of ``ftl_ctrl``
+has passed on its own, so the deck reads it as a black box and keeps only pieces of its wiring near the outline. The
+pieces it measures are the landings alone, while in the GDS each overlaps a Metal1 wire of the partition that runs
+further in::
+
+  Metal1 of ftl_ctrl at (543.040, 1404.190) to (547.165, 1404.350)      in the die's GDS
+  Metal1 of the via     at (542.975, 1404.165) to (543.265, 1404.375)   in the die's GDS and in the deck's input
+
+A merge of every metal from Metal1 to Metal5 across the copies' edges of the full GDS, run by hand, found no polygon
+under the kit's minimum area. These markers will count at a release.
+
+Antennas
+--------
+
+The first check of this layout marked one net::
+
+  fail nets: 1 nets break an antenna rule: net5571 on Metal2 at u_ftl1/slot_full[0] (ratio 276.12, at most 200.00)
+
+The partition's abstract gives that pin's gate from Metal3 up (``ANTENNAGATEAREA 0.1807 LAYER Metal3``), since inside
+the partition the pin's Metal2 reaches the gate only through Metal3. The top's wire to the pin runs 230 um on Metal2
+before it rises, and sign-off's check counts the gate on Metal2 as well. The layout stage's own antenna check, which
+takes each gate from its layer, finds no violation on the routed top (``make check-antennas``). Given the same gate on
+Metal2 too, it marks this net at 286 and fails (``make check-antennas-fails``). The item stands in
+``signoff/pending`` as a tool row. A diode on the net, which the global route stage placed beside the pin, joins it
+through Metal3 and so does not change sign-off's Metal2 figure. An ECO that gave 48 partition pins a diode again after
+the routed repair left this net's figure as it was, and was dropped.
+
+The project's own checks
+------------------------
+
+Run on the same routed database, each target of ``make own-checks`` in turn. Every check also failed, as it must, on its
+bad input.
+
+=========================================  =================================================================
+Check                                      Result
+=========================================  =================================================================
+Flat timing, func, mbist, shift            setup +0.619 / +0.619 / +0.985 ns (slow), hold +0.107 ns (fast),
+                                           boundary paths of the copies +1.010 ns setup, +0.210 ns hold
+Scan shift on the routed netlists          chains of 2,303, 2,303 and 2,302 flops shifted, flash pins quiet
+Four-state reset, routed netlists          21 of 21 control outputs known from the first cycle
+Lookup stages                              five register edges on every path from each copy through all six
+                                           table macros
+Clock tree, routed                         port registers within 0.103 ns of the mean; partitions within
+                                           0.037 ns; SRAM advance 1.088 to 1.242 ns, every macro within the
+                                           0.15 ns that the check allows around 1.1 ns
+Floorplan, pad order, triple registers     pass, as in the first run
+Antennas by each pin's layer               pass (above)
+=========================================  =================================================================
+
+The SRAM advance came within the check's window without a change to the clock tree stage. Routing after the new
+grid slowed the register tree by less than before, so the three macros that stood at 1.255 to 1.287 ns now stand at
+1.215 to 1.242 ns, with 8 ps left to the bound at ``u_map1``.
+
+First whole run
+---------------
+
 The top was signed off whole (``signoff run signoff/ssr_chip.toml -j 8 --record``) on the routed database that the
 flow of commit ``94d0fa7`` built, with the RTL frozen at ``e6ee40f``. Its decks were run again (``--only
 drc,lvs,levels,macros``) on the GDS that the fill of commit ``1207794`` made from the same database, with the
@@ -52,8 +163,8 @@ that the earlier GDS did not break: M1.d, 22 Metal1 pieces of 0.06 um2 at the pa
 such Metal3 piece inside ``u_ftl0``'s outline. The cause of these two is not known yet. The front-end deck and two
 of the extra decks were still running, so DRC on the final GDS is not complete in this record.
 
-Timing, function and layout
----------------------------
+Timing, function and layout (first run)
+---------------------------------------
 
 Every mode was timed at the slow, typical and fast corners on extracted parasitics. Setup slack is +0.645 ns in
 func and mbist and +0.998 ns in shift at the slow corner, hold +0.098 ns at the fast corner, with 46,200 endpoints
@@ -101,8 +212,8 @@ a grid of its own, broke GFil.d and GFil.j where they met. The die's fill laid t
 marked 57,753 GFil.j markers on it, with six GFil.d at a corner of the seal ring. Each Activ tile now carries its GatPoly bar across its
 middle, which a 200 um trial region passed without a marker where the two separate grids gave 2,744.
 
-The project's own checks
-------------------------
+The project's own checks (first run)
+------------------------------------
 
 Run on the same routed database (``make own-checks``):
 
