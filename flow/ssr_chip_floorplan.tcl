@@ -1,5 +1,27 @@
 source flow/load.tcl
 
+# partition pins' gates
+# The abstract gives an input's gate from the layer where the wire inside the block first reaches it (from
+# Metal3 for most pins on Metal2). The sign-off's antenna check counts that gate on every layer, and so
+# judges the top's Metal2 at such a pin against it. Each such gate is entered for every layer as well, so
+# that the router repairs and checks the top by the same reading. The database keeps the entries.
+foreach name $::env(BLOCKS) {
+  set master [[ord::get_db] findMaster $name]
+  set file [open $::env(BUILD)/../$name/views/$name.lef]
+  set pin ""
+  set entered 0
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} { set first 1 }
+    if {$pin ne "" && $first && [regexp {^\s*ANTENNAGATEAREA\s+(\S+)\s+LAYER} $line -> area]} {
+      [[$master findMTerm $pin] getDefaultAntennaModel] addGateAreaEntry $area NULL
+      set first 0
+      incr entered
+    }
+  }
+  close $file
+  puts "$name: $entered pin gates entered for every layer"
+}
+
 # outline
 # The width follows from the 38 south pads on a 90 um pitch, two 180 um corners and 140 um a side for
 # bond pads and the seal ring. The core starts 340 um inside the die edge. Its 454 rows (1,716 um) hold
