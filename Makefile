@@ -494,8 +494,8 @@ check-lookup-fails: $(CHIP)/final.odb scripts/check_lookup.py tests/cases/lookup
 	grep -q "through u_map0: paths of 6 edges" $(LOOKUP)/bad.log
 	tail -1 $(LOOKUP)/bad.log
 
-# antennas on the routed top, each partition pin's gate counted from the layer that its abstract gives, and
-# the same check with one such gate moved down to Metal2, which must mark it
+# antennas on the routed top, each partition pin's gate counted on every layer, and the same check with one
+# such gate shrunk on Metal2, which must mark it
 .PHONY: check-antennas check-antennas-fails
 check-antennas: $(CHIP)/final.odb scripts/check_antennas.tcl
 	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=final EDIT= \

@@ -1,10 +1,13 @@
 source flow/load.tcl
-if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} { source $::env(EDIT) }
+set edit [expr {[info exists ::env(EDIT)] ? $::env(EDIT) : ""}]
+if {$edit ne ""} { source $edit }
 
 # the router's antenna check on the routed top
-# Each partition pin's gate counts from the layer that the partition's abstract gives for it, so the top's
-# wire on a lower layer meets no gate there, as in the partition's own layout.
-set report $::env(BUILD)/antenna_check.rpt
+# The floorplan entered each partition pin's gate for every layer as well as for the one that the
+# partition's abstract gives, so the top's wire on the pin's own layer is judged against that gate, as the
+# sign-off's check judges it.
+# A run with a bad case writes a report of its own, so that the two can run side by side.
+set report $::env(BUILD)/[expr {$edit eq "" ? "antenna_check.rpt" : "antenna_bad.rpt"}]
 check_antennas -report_file $report
 set lines [split [read [set file [open $report]]] "\n"]
 close $file
