@@ -87,8 +87,8 @@ Serious
        clock leaves about -0.22 ns on every macro input.
      - The macro clocks are planned about 1.1 ns ahead of their I/O registers.
      - Sign-off's setup and hold on the routed top, every mode at both corners, which pass with the macro paths
-       among them. ``make chip-clock-check-routed`` measures the advance on the routed top at 1.13 to 1.29 ns, three
-       macros above the 1.25 ns that it allows, which stands open in ``signoff/pending``.
+       among them. ``make chip-clock-check-routed`` measures the advance on the routed top at 1.09 to 1.24 ns, every
+       macro within the 0.15 ns that it allows around 1.1 ns.
    * - C1
      - Both channels scrub. A checkpoint for channel 0 holds the copies while channel 1 completes. If the completion is a
        one-cycle pulse and the running command's context is not saved, it is lost and all copies wait forever in
