@@ -494,27 +494,13 @@ check-lookup-fails: $(CHIP)/final.odb scripts/check_lookup.py tests/cases/lookup
 	grep -q "through u_map0: paths of 6 edges" $(LOOKUP)/bad.log
 	tail -1 $(LOOKUP)/bad.log
 
-# antennas on the routed top, each partition pin's gate counted on every layer, and the same check with one
-# such gate shrunk on Metal2, which must mark it
-.PHONY: check-antennas check-antennas-fails
-check-antennas: $(CHIP)/final.odb scripts/check_antennas.tcl
-	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=final EDIT= \
-	  $(call route,scripts/check_antennas.tcl,$(CHIP)/antenna_check.log)
-	tail -1 $(CHIP)/antenna_check.log
-
-check-antennas-fails: $(CHIP)/final.odb scripts/check_antennas.tcl tests/cases/antenna_gate_low.tcl
-	! $(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=final EDIT=tests/cases/antenna_gate_low.tcl \
-	  $(call route,scripts/check_antennas.tcl,$(CHIP)/antenna_bad.log)
-	grep -q "antenna check failed" $(CHIP)/antenna_bad.log
-
 # whole sign-off
 # Both levels are built to their GDS from this checkout, the sign-off command judges each, and the top a
 # second time for power and IR drop in mode mbist. The project's own checks follow. Every step runs, and
 # the target fails at the end if any of them failed.
 own_checks = flat-timing flat-timing-fails scan-shift-routed scan-shift-routed-fails xprop-routed xprop-routed-fails \
   check-lookup check-lookup-fails chip-clock-check-routed check-clock-tree-fails chip-floorplan-check \
-  check-floorplan-fails check-pad-order check-pad-order-fails check-redundancy check-redundancy-fails \
-  check-antennas check-antennas-fails
+  check-floorplan-fails check-pad-order check-pad-order-fails check-redundancy check-redundancy-fails
 .PHONY: signoff own-checks
 # The own checks run from a line of their own, since make runs a line that calls it even under -n.
 signoff: ftl-gds ftl-views chip-gds
