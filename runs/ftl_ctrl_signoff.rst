@@ -68,3 +68,12 @@ The bench gained checks for surviving mutants (``tb/README.rst``), and the whole
 drop are unchanged. The chip bench alone now catches 83.3% of all mutants and 95% of the control mutants, where it
 caught 76.7% and 85% before, and covers 93.4% of the lines and 90.9% of the branches; the three that survive in this
 draw (13, 21 and 26) are explained in ``tb/README.rst``.
+
+Timing views
+------------
+
+The views that the top reads are written by ``make ftl-views``, one session for each corner with that corner's
+libraries alone, since with several corners loaded the fast view takes the slow corner's delays and hides hold
+misses at the top. The views of the layout above were read again to confirm it: the first point of the table from
+``clk`` to the ``busy`` output gives a clock-to-output time of 1.137 ns in the slow view, 0.720 ns in the typical and
+0.482 ns in the fast, each its own corner's.

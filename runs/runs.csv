@@ -60,3 +60,9 @@ ssr_chip_pad_straps,ssr_chip,sign-off,shift,0.997,0.000,0.094,,0,3191769,40024,5
 ssr_chip_pad_straps,ssr_chip,flat timing,func,0.619,0.000,0.107,,,,,,ssr_chip_signoff.rst
 ssr_chip_pad_straps,ssr_chip,flat timing,mbist,0.619,0.000,0.107,,,,,,ssr_chip_signoff.rst
 ssr_chip_pad_straps,ssr_chip,flat timing,shift,0.985,0.000,0.107,,,,,,ssr_chip_signoff.rst
+ssr_chip_partition_gates,ssr_chip,sign-off,func,0.655,0.000,0.094,,0,3191769,40024,55.0,ssr_chip_signoff.rst
+ssr_chip_partition_gates,ssr_chip,sign-off,mbist,0.655,0.000,0.094,,0,3191769,40024,55.0,ssr_chip_signoff.rst
+ssr_chip_partition_gates,ssr_chip,sign-off,shift,0.997,0.000,0.094,,0,3191769,40024,55.0,ssr_chip_signoff.rst
+ssr_chip_partition_gates,ssr_chip,flat timing,func,0.619,0.000,0.107,,,,,,ssr_chip_signoff.rst
+ssr_chip_partition_gates,ssr_chip,flat timing,mbist,0.619,0.000,0.107,,,,,,ssr_chip_signoff.rst
+ssr_chip_partition_gates,ssr_chip,flat timing,shift,0.985,0.000,0.107,,,,,,ssr_chip_signoff.rst

@@ -1,6 +1,79 @@
 ssr_chip sign-off
 =================
 
+Third whole run
+---------------
+
+The top was signed off whole in run ``ssr_chip_partition_gates`` (``signoff run signoff/ssr_chip.toml -j 10
+--record``, signoff 1.6d, from a clean worktree of commit ``4f990c8``) on the layout that the flow of commit
+``82ab71e`` built, with the RTL still frozen at ``e6ee40f``. That flow differs from the second run's in one step: the
+floorplan enters each partition input's gate for every layer (below). It ends::
+
+  OPEN  electrical   19 of 28 items passed, 307 s
+  PASS  antenna      1 of 1 items passed, 151 s
+  PASS  lvs          27 of 27 items passed, 2761 s
+  PASS  drc          3 of 3 items passed, 7493 s
+          note: not counted: 1062 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF OPEN ssr_chip (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults,
+  record
+
+The run took 125 minutes. The one open item is the DQ pads' load of 10.29 pF against the 10 pF at which the kit's
+bidirectional pads' tables end, which ``signoff/pending`` lists. Every other figure is the second run's to the
+picosecond or within 0.03 mW:
+
+============================================  ==========================================
+Figure                                        Value
+============================================  ==========================================
+Setup slack, func and mbist, slow corner      +0.655 ns (``u_seq0.dq_oe_q[6]`` to ``nand0_dq[6]``)
+Setup slack, shift, slow corner               +0.997 ns
+Hold slack, every mode, fast corner           +0.094 ns
+Port skew of clk, slow corner                 0.130 ns (at most 0.5)
+Placed cells, utilization                     40,024, 55.0 %
+Static IR drop, functional workload           VDD 0.170 %, VSS 0.188 % (at most 2.5 %)
+Power, functional workload, typical corner    70.8 mW, 29.9 mW of it in the pads (estimate)
+MBIST run in mode mbist, typical corner       111.0 mW; static drop VDD 0.391 %, VSS 0.554 % (estimate)
+============================================  ==========================================
+
+The MBIST figures come from ``signoff run signoff/ssr_chip_mbist.toml --only power,ir -j 4`` on the same layout.
+
+Partition pins' gates
+~~~~~~~~~~~~~~~~~~~~~
+
+The second run left ``antenna`` open on one net, ``net5571`` into ``u_ftl1/slot_full[0]``, at 276 times its gate on
+Metal2 (below). The check was tried again under signoff 1.6d on that layout and marked the same net. The abstract
+gives 149 of the partition's inputs their gate from Metal3 up, and the check counts such a gate on every layer, so
+it judges the top's Metal2 at the pin against it. The floorplan stage now enters each of those gates for every layer
+as well, so that the router repairs and checks the top by the same reading. On the new layout the router's own
+repair added one jumper on that net (384 jumpers on 379 nets, where the second run's layout had 383 on 378), and
+nothing else in the DEF moved but the names of five repair diodes. Timing at the end of the flow was unchanged. The
+antenna row left ``signoff/pending``, and the project's own antenna check, which had stood in for it, was dropped,
+since sign-off's check now serves.
+
+The kit's antenna deck, made stricter as ``signoff help closing`` gives it (a diode counts only where it is larger
+than 0.16 um2), was run by hand with KLayout on the whole GDS of this layout, partitions included: 72 minutes, no
+marker in any rule. That run was not tried on a bad input, so it shows only that the deck found nothing.
+
+Power
+~~~~~
+
+The functional power rose from the first run's 63.0 mW to the second's 70.9 mW, and the MBIST run's from 103.2 to
+111.0 mW, with no change to the workloads. The cause is the partitions, not the layout. Both runs of this layout say
+``each ftl_ctrl counts with the 2.616 mW of its own run``: sign-off counts each copy with the power of the partition's
+own passing run, 7.85 mW for the three, and it had no such run on the first run's GDS. The layout of commit
+``94d0fa7``, built again from its own checkout, gives 63.03 mW under signoff 1.6d (``--only power``), and the sum
+of this layout's instances, partitions left out, is 62.98 mW. The macros' share of the MBIST run, 76.6 mW against
+68.7 mW, holds the same 7.85 mW.
+
+The project's own checks on this layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make own-checks`` on the routed database of ``82ab71e`` gives the second run's figures in every check: flat timing
+setup +0.619 ns (func, mbist) and +0.985 ns (shift), hold +0.107 ns; the three chains of 2,303, 2,303 and 2,302 flops
+shifted with the flash pins quiet; 21 of 21 control outputs known after reset; five register edges in every lookup;
+SRAM clock advance 1.088 to 1.242 ns; the floorplan, pad order and 78 sets of triplicated registers clean. Each
+also failed on its bad input. The routed picture, drawn again from this layout, is unchanged.
+
 Second whole run
 ----------------
 
@@ -48,8 +121,8 @@ Power, functional workload, typical corner    70.9 mW, 29.9 mW of it in the pads
 ============================================  ==========================================
 
 Power rose from the first run's 63.0 mW, and the MBIST run's from 103.2 to 111.0 mW, 76.6 mW of it in the macros
-where the first run had 68.7 mW. The workloads are the same bench runs over the same windows; the cause has not been
-analysed. Both figures rest on the partitions' Liberty power and on activity from a zero-delay run, so they are
+where the first run had 68.7 mW. The workloads are the same bench runs over the same windows; the third run (above) finds
+the cause in the partitions' own power, which sign-off counts once the partition's run is on the same GDS. Both figures rest on the partitions' Liberty power and on activity from a zero-delay run, so they are
 estimates. The second power run (``signoff run signoff/ssr_chip_mbist.toml --only power,ir``) gives a static drop of
 0.554 % at most.
 
@@ -77,9 +150,9 @@ The first check of this layout marked one net::
 The partition's abstract gives that pin's gate from Metal3 up (``ANTENNAGATEAREA 0.1807 LAYER Metal3``), since inside
 the partition the pin's Metal2 reaches the gate only through Metal3. The top's wire to the pin runs 230 um on Metal2
 before it rises, and sign-off's check counts the gate on Metal2 as well. The layout stage's own antenna check, which
-takes each gate from its layer, finds no violation on the routed top (``make check-antennas``). Given the same gate on
-Metal2 too, it marks this net at 286 and fails (``make check-antennas-fails``). The item stands in
-``signoff/pending`` as a tool row. A diode on the net, which the global route stage placed beside the pin, joins it
+takes each gate from its layer, finds no violation on the routed top (``make check-antennas``, dropped since). Given the same gate
+on Metal2 too, it marks this net at 286 and fails (``make check-antennas-fails``). The item stood in
+``signoff/pending`` as a tool row until the third run (above). A diode on the net, which the global route stage placed beside the pin, joins it
 through Metal3 and so does not change sign-off's Metal2 figure. An ECO that gave 48 partition pins a diode again after
 the routed repair left this net's figure as it was, and was dropped.
 
