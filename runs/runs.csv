@@ -66,3 +66,8 @@ ssr_chip_partition_gates,ssr_chip,sign-off,shift,0.997,0.000,0.094,,0,3191769,40
 ssr_chip_partition_gates,ssr_chip,flat timing,func,0.619,0.000,0.107,,,,,,ssr_chip_signoff.rst
 ssr_chip_partition_gates,ssr_chip,flat timing,mbist,0.619,0.000,0.107,,,,,,ssr_chip_signoff.rst
 ssr_chip_partition_gates,ssr_chip,flat timing,shift,0.985,0.000,0.107,,,,,,ssr_chip_signoff.rst
+placed_82ab71e,ftl_ctrl,detailed placement,func,0.554,0.000,0.049,,,55651,3265,55,ssr_chip_signoff.rst
+placed_82ab71e,ftl_ctrl,detailed placement,shift,9.554,0.000,0.049,,,55651,3265,55,ssr_chip_signoff.rst
+placed_82ab71e,ssr_chip,detailed placement,func,0.389,0.000,-0.706,,,3144869,37339,54,ssr_chip_signoff.rst
+placed_82ab71e,ssr_chip,detailed placement,mbist,0.389,0.000,-0.706,,,3144869,37339,54,ssr_chip_signoff.rst
+placed_82ab71e,ssr_chip,detailed placement,shift,0.791,0.000,-0.706,,,3144869,37339,54,ssr_chip_signoff.rst

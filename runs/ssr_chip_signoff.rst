@@ -74,6 +74,11 @@ shifted with the flash pins quiet; 21 of 21 control outputs known after reset; f
 SRAM clock advance 1.088 to 1.242 ns; the floorplan, pad order and 78 sets of triplicated registers clean. Each
 also failed on its bad input. The routed picture, drawn again from this layout, is unchanged.
 
+Placed timing of the same flow (``make ftl-timing chip-timing``, slow corner, 5 % OCV, ideal clocks): the top
++0.389 ns in func and mbist and +0.791 ns in shift at 37,339 cells and 54 % utilization, ``ftl_ctrl`` +0.554 ns in
+func at 3,265 cells. Hold before the clock tree (-0.706 ns at the top) is not judged there; the tree and routing
+stages repair it (+0.094 ns at sign-off).
+
 Second whole run
 ----------------
 
