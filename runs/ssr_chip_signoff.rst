@@ -132,8 +132,9 @@ estimates. The second power run (``signoff run signoff/ssr_chip_mbist.toml --onl
 0.554 % at most.
 
 Every rule that the first run's deck marked is gone, but the bond pads' exits, which sign-off notes and does not count
-(1,062 markers where the kit's bond pad meets its I/O cell). The extra rules that the kit's deck adds at a release ran
-too, and mark two minimum-area rules that the run does not count: M1.d at 22 Metal1 via landings of 0.06 um2 on the
+(1,062 markers where the kit's bond pad meets its I/O cell). The kit's extra rules, which sign-off runs on a die of this
+size at every run but a release, ran too, and mark two minimum-area rules inside the copies' outlines, where the run
+does not count them: M1.d at 22 Metal1 via landings of 0.06 um2 on the
 west edges of the three copies, and M3.d at one Metal3 piece inside ``u_ftl0``'s south edge. Each copy of ``ftl_ctrl``
 has passed on its own, so the deck reads it as a black box and keeps only pieces of its wiring near the outline. The
 pieces it measures are the landings alone, while in the GDS each overlaps a Metal1 wire of the partition that runs
@@ -143,7 +144,8 @@ further in::
   Metal1 of the via     at (542.975, 1404.165) to (543.265, 1404.375)   in the die's GDS and in the deck's input
 
 A merge of every metal from Metal1 to Metal5 across the copies' edges of the full GDS, run by hand, found no polygon
-under the kit's minimum area. These markers will count at a release.
+under the kit's minimum area. A release of a design over 10,000 cells leaves the extra rules out, so these markers
+count in no run of sign-off.
 
 Antennas
 --------
