@@ -137,7 +137,8 @@ check-floorplan-fails: $(FTL)/5_stitch.odb
 
 CHIP = build/ssr_chip
 CHIP_SOURCES ?= $(call design_files,ssr_chip)
-CHIP_SDC = $(wildcard constraints/ssr_chip/*.sdc)
+# the views' constraints serve the hand-off views alone
+CHIP_SDC = $(filter-out %/views.sdc,$(wildcard constraints/ssr_chip/*.sdc))
 SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 $(CHIP)/synth/sources.txt: SOURCES = $(CHIP_SOURCES)
 
@@ -513,3 +514,40 @@ signoff: ftl-gds ftl-views chip-gds
 	$(MAKE) -k own-checks; status=$$?; test $$status -eq 0 && test `cat build/signoff/runs_failed` -eq 0
 
 own-checks: $(own_checks)
+
+# hand-off views of both levels, one session for each corner or mode
+$(CHIP)/views/ssr_chip.lef: $(CHIP)/final.odb $(foreach corner,slow typ fast,$(CHIP)/spef/$(corner).spef) \
+  flow/ssr_chip_views.tcl constraints/ssr_chip/views.sdc $(CHIP_SDC)
+	for corner in slow typ fast; do \
+	  $(chip_env) SDC=constraints/ssr_chip/views.sdc FROM=final CORNERS=$$corner \
+	    $(call route,flow/ssr_chip_views.tcl,$(CHIP)/views_$$corner.log); \
+	done
+
+$(FTL)/sdc/ftl_ctrl_%.sdc: $(FTL)/final.odb flow/write_sdc.tcl $(FTL_SDC)
+	$(ftl_env) SDC=constraints/ftl_ctrl/$*.sdc FROM=final CORNERS=slow MODE=$* $(call route,flow/write_sdc.tcl,$(FTL)/sdc_$*.log)
+
+$(CHIP)/sdc/ssr_chip_%.sdc: $(CHIP)/final.odb flow/write_sdc.tcl $(CHIP_SDC)
+	$(chip_env) SDC=constraints/ssr_chip/$*.sdc FROM=final CORNERS=slow MODE=$* $(call route,flow/write_sdc.tcl,$(CHIP)/sdc_$*.log)
+
+$(CHIP)/ssr_chip_pads.csv: $(CHIP)/final.odb scripts/pad_list.py scripts/check_pad_order.py
+	python3 scripts/pad_list.py $(CHIP)/final.def $@
+
+# Each level goes out with its GDS, LEF, Liberty, netlist, parasitics and constraints, the die with its pad
+# list, and both with the reports of the sign-off runs that judged exactly these files.
+HANDOFF = build/handoff
+handoff_views = ftl_ctrl/ftl_ctrl.gds=$(FTL)/final.gds ftl_ctrl/ftl_ctrl.v=$(FTL)/final.v \
+  ftl_ctrl/ftl_ctrl.lef=$(FTL)/views/ftl_ctrl.lef \
+  $(foreach corner,slow typ fast,ftl_ctrl/ftl_ctrl_$(corner).lib=$(FTL)/views/ftl_ctrl_$(corner).lib \
+    ftl_ctrl/ftl_ctrl_$(corner).spef=$(FTL)/spef/$(corner).spef) \
+  $(foreach mode,func shift,ftl_ctrl/ftl_ctrl_$(mode).sdc=$(FTL)/sdc/ftl_ctrl_$(mode).sdc) \
+  ssr_chip/ssr_chip.gds=$(CHIP)/final.gds ssr_chip/ssr_chip.v=$(CHIP)/final.v \
+  ssr_chip/ssr_chip.lef=$(CHIP)/views/ssr_chip.lef ssr_chip/ssr_chip_pads.csv=$(CHIP)/ssr_chip_pads.csv \
+  $(foreach corner,slow typ fast,ssr_chip/ssr_chip_$(corner).lib=$(CHIP)/views/ssr_chip_$(corner).lib \
+    ssr_chip/ssr_chip_$(corner).spef=$(CHIP)/spef/$(corner).spef) \
+  $(foreach mode,func mbist shift,ssr_chip/ssr_chip_$(mode).sdc=$(CHIP)/sdc/ssr_chip_$(mode).sdc)
+handoff_sources = $(filter-out %.lib,$(foreach view,$(handoff_views),$(lastword $(subst =, ,$(view))))) \
+  $(FTL)/views/ftl_ctrl.lef $(CHIP)/views/ssr_chip.lef
+.PHONY: handoff
+handoff: $(handoff_sources) scripts/handoff.py
+	python3 scripts/handoff.py $(HANDOFF) $(addprefix --view ,$(handoff_views)) \
+	  --run build/signoff/ftl_ctrl --run build/signoff/ssr_chip --run build/signoff/ssr_chip_mbist
