@@ -77,3 +77,13 @@ libraries alone, since with several corners loaded the fast view takes the slow 
 misses at the top. The views of the layout above were read again to confirm it: the first point of the table from
 ``clk`` to the ``busy`` output gives a clock-to-output time of 1.137 ns in the slow view, 0.720 ns in the typical and
 0.482 ns in the fast, each its own corner's.
+
+From a clean checkout
+---------------------
+
+``make signoff THREADS=8`` on a clean worktree of commit ``6c1eff6``, on a newly set-up machine with an empty build
+folder, rebuilt the partition from its RTL to GDS and views and ran its whole sign-off (``signoff run
+signoff/ftl_ctrl.toml -j 8``, about 11 minutes of checks). It ends ``SIGNOFF PASS ftl_ctrl: 28 passed``, the lock
+and the record of the figures among them, with setup +0.558 ns, hold +0.070 ns, 2.62 mW and 0.023% of static drop,
+the figures of the run above. The bench's runs took 41 s in all there, over the bench's budget of 40 s
+(``ssr_chip_signoff.rst``).

@@ -71,3 +71,11 @@ placed_82ab71e,ftl_ctrl,detailed placement,shift,9.554,0.000,0.049,,,55651,3265,
 placed_82ab71e,ssr_chip,detailed placement,func,0.389,0.000,-0.706,,,3144869,37339,54,ssr_chip_signoff.rst
 placed_82ab71e,ssr_chip,detailed placement,mbist,0.389,0.000,-0.706,,,3144869,37339,54,ssr_chip_signoff.rst
 placed_82ab71e,ssr_chip,detailed placement,shift,0.791,0.000,-0.706,,,3144869,37339,54,ssr_chip_signoff.rst
+clean_6c1eff6,ftl_ctrl,sign-off,func,0.558,0.000,0.070,,0,60133,3792,59.3,ftl_ctrl_signoff.rst
+clean_6c1eff6,ftl_ctrl,sign-off,shift,9.558,0.000,0.070,,0,60133,3792,59.3,ftl_ctrl_signoff.rst
+clean_6c1eff6,ssr_chip,sign-off,func,0.655,0.000,0.094,,0,3191769,40024,55.0,ssr_chip_signoff.rst
+clean_6c1eff6,ssr_chip,sign-off,mbist,0.655,0.000,0.094,,0,3191769,40024,55.0,ssr_chip_signoff.rst
+clean_6c1eff6,ssr_chip,sign-off,shift,0.997,0.000,0.094,,0,3191769,40024,55.0,ssr_chip_signoff.rst
+clean_6c1eff6,ssr_chip,flat timing,func,0.619,0.000,0.107,,,,,,ssr_chip_signoff.rst
+clean_6c1eff6,ssr_chip,flat timing,mbist,0.619,0.000,0.107,,,,,,ssr_chip_signoff.rst
+clean_6c1eff6,ssr_chip,flat timing,shift,0.985,0.000,0.107,,,,,,ssr_chip_signoff.rst

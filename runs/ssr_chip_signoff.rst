@@ -1,6 +1,38 @@
 ssr_chip sign-off
 =================
 
+Fourth whole run: both levels from a clean checkout
+---------------------------------------------------
+
+``make signoff THREADS=8`` was run on a clean worktree of commit ``6c1eff6`` on a newly set-up machine, with an
+empty build folder. It synthesized, laid out and streamed both levels again, signed off each, ran the MBIST power and
+IR drop run and the project's own checks, and ended with exit status 0 after about four hours, most of it in the
+top's DRC (10,393 s, the kit's extra rules on one core). The RTL is still frozen at ``e6ee40f``, and the flow is
+that of ``82ab71e``. The runs end::
+
+  SIGNOFF PASS ftl_ctrl: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+  OPEN  electrical   19 of 28 items passed, 386 s
+  PASS  lvs          27 of 27 items passed, 3346 s
+  PASS  drc          3 of 3 items passed, 10393 s
+  SIGNOFF OPEN ssr_chip (not signed off): 30 passed; open: electrical; not applicable: frozen, rebuilt, faults
+
+Every figure equals that of the third run: setup +0.655 ns in func and mbist and +0.997 ns in shift, hold
++0.094 ns, static drop 0.188 %, power 70.83 mW and, in the MBIST run, 110.98 mW (estimates, as before); the
+partition's setup +0.558 ns, hold +0.070 ns and 2.62 mW. The lock, the goals and the record of the figures
+(``runs/signoff.csv``) now pass as well, which is why 30 checks pass where the third run counted 29. The electrical
+check fails only on the 16 DQ pads' 10.29 pF, as listed in ``signoff/pending``. The own checks gave the third run's
+figures too: flat timing setup +0.619 ns (func, mbist) and +0.985 ns (shift), hold +0.107 ns; three chains of 2,303,
+2,303 and 2,302 flops shifted, flash pins quiet; 21 of 21 control outputs known after reset; five register edges on
+every lookup; SRAM clock advance 1.088 to 1.242 ns; and each check failed on its bad input. ``make handoff`` then
+wrote 132 files with no fault, the reports of all three runs among them, since every input that they read was
+unchanged.
+
+The bench's eight runs took 47 s together inside the top's run and 41 s inside the partition's, against the bench's
+budget of under 40 s. Run on their own, with only the top's DRC busy on one of the machine's 15 cores (``signoff run
+signoff/ssr_chip.toml --only design,bench``), they took 44 s at four jobs and 40.4 s at one, against 27.7 to 29.7 s on
+the machine of the earlier runs. The bench and the simulated time are unchanged, so the difference lies in the
+machine; on this one the bench misses its time budget, which the README lists as open.
+
 Third whole run
 ---------------
 
