@@ -1,6 +1,31 @@
 ssr_chip sign-off
 =================
 
+Bench time on an idle machine
+-----------------------------
+
+The bench of commit ``00a6487``, which is that of ``6c1eff6``, was run again with nothing else running on the machine
+(``signoff run CONFIG --only design,bench`` from the clean worktree, three times at the top and once at the
+partition). Every run passed, with the same figures as before (page_clear_cycles 4,403, mbist_cycles 10,249), and the
+sign-off note on the bench's time did not appear at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Eight runs together
+     - Earlier on this machine
+   * - ``ssr_chip``
+     - 24.3, 25.8 and 24.5 s
+     - 40.4 s alone, 44 s at four jobs, 47 s inside the whole run
+   * - ``ftl_ctrl``
+     - 28.0 s
+     - 41 s inside the whole run
+
+The simulated time is the same in every case, so the spread is the machine's speed, which varied by more than half
+between runs on this shared host, including runs with only one other job active. The bench meets its budget of 40 s
+when the machine is idle and can exceed it when the machine is loaded, and the README records both.
+
 Fourth whole run: both levels from a clean checkout
 ---------------------------------------------------
 
