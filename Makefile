@@ -350,7 +350,7 @@ model:
 # floorplan check. Each level's constraints are held to their limits by the early sign-off run, and the
 # top's netlist keeps its triplicated registers apart.
 ci: ci-function ftl-check ftl-equivalence ftl-floorplan-check check-floorplan-fails check-design-fails ci-early \
-  check-redundancy check-redundancy-fails
+  check-redundancy check-redundancy-fails bench-four-state bench-four-state-fails
 
 .PHONY: ci-function ci-early
 ci-function:
@@ -464,6 +464,42 @@ xprop-fails: tests/cases/xprop_pb_clk_unreset.sed
 	@! { $(call xprop,$(XPROP)/bad/run,$(filter-out rtl/pb_port.sv,$(CHIP_SOURCES)) $(XPROP)/bad/pb_port.sv $(SRAM_MODELS) $(KIT_MODELS)); }
 	grep "^pb_clk: UNKNOWN" $(XPROP)/bad/run/xprop.log
 
+# every run of the bench in four states, on the RTL with the kit's cell and pad models
+# A run passes when the simulator exits 0 and the run's last line is BENCH PASS.
+BENCH4 = build/bench4
+bench_value = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' designs/ssr_chip.json $(1))
+CHIP_BENCH = $(call bench_value,files)
+
+# $(call bench_four_state,FOLDER,DESIGN_FILES)
+bench_four_state = rm -rf $(1) && mkdir -p $(1) && $(call need_files,$(2) $(CHIP_BENCH) $(KIT_MODELS)) && \
+  printf '%s\n' $(KIT_MODELS) $(2) $(CHIP_BENCH) > $(1)/files.f && \
+  python3 -c 'import json; print("\n".join(json.load(open("designs/ssr_chip.json"))["bench"]["plusargs"]))' > $(1)/runs.txt && \
+  runs=0; failed=0; \
+  while read -r plusargs; do \
+    runs=$$((runs + 1)); log=$(1)/run$$runs.log; \
+    if { $(call simulate_untimed,$(1)/files.f,ssr_chip_tb,$$log,--timescale 1ns/1ps -DFUNCTIONAL $$plusargs +period_ns=10); } \
+       && ! grep -q "BENCH FAIL" $$log && test "`tail -1 $$log`" = "BENCH PASS"; then \
+      echo "$$plusargs: pass"; \
+    else \
+      echo "$$plusargs: FAIL ($$log)"; failed=$$((failed + 1)); \
+    fi; \
+  done < $(1)/runs.txt; \
+  echo "bench in four states: $$runs runs, $$failed failed"; \
+  test $$runs -gt 0 && test $$failed -eq 0
+
+.PHONY: bench-four-state bench-four-state-fails
+bench-four-state:
+	@$(call bench_four_state,$(BENCH4)/rtl,$(CHIP_SOURCES))
+
+# the playback strobe register without its reset value stays unknown, so playback never ends
+bench-four-state-fails: tests/cases/xprop_pb_clk_unreset.sed
+	rm -rf $(BENCH4)/bad && mkdir -p $(BENCH4)/bad
+	sed -f $< rtl/pb_port.sv > $(BENCH4)/bad/pb_port.sv
+	! cmp -s rtl/pb_port.sv $(BENCH4)/bad/pb_port.sv || { echo "the case changes nothing in pb_port.sv"; exit 1; }
+	@! { $(call bench_four_state,$(BENCH4)/bad/run,$(filter-out rtl/pb_port.sv,$(CHIP_SOURCES)) $(BENCH4)/bad/pb_port.sv); } \
+	  > $(BENCH4)/bad/result.txt; status=$$?; cat $(BENCH4)/bad/result.txt; exit $$status
+	grep -q "^+test=workload +seed=1: FAIL" $(BENCH4)/bad/result.txt
+
 # the same register in the routed top, with its reset pin tied off
 xprop-routed-fails: $(SCAN)/netlists/ssr_chip_final.v $(SCAN)/netlists/ftl_ctrl_final.v tests/cases/xprop_routed_unreset.sed
 	rm -rf $(XPROP)/routed_bad && mkdir -p $(XPROP)/routed_bad
@@ -501,7 +537,8 @@ check-lookup-fails: $(CHIP)/final.odb scripts/check_lookup.py tests/cases/lookup
 # the target fails at the end if any of them failed.
 own_checks = flat-timing flat-timing-fails scan-shift-routed scan-shift-routed-fails xprop-routed xprop-routed-fails \
   check-lookup check-lookup-fails chip-clock-check-routed check-clock-tree-fails chip-floorplan-check \
-  check-floorplan-fails check-pad-order check-pad-order-fails check-redundancy check-redundancy-fails
+  check-floorplan-fails check-pad-order check-pad-order-fails check-redundancy check-redundancy-fails \
+  bench-four-state bench-four-state-fails
 .PHONY: signoff own-checks
 # The own checks run from a line of their own, since make runs a line that calls it even under -n.
 signoff: ftl-gds ftl-views chip-gds

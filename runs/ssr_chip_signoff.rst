@@ -26,6 +26,31 @@ The simulated time is the same in every case, so the spread is the machine's spe
 between runs on this shared host, including runs with only one other job active. The bench meets its budget of 40 s
 when the machine is idle and can exceed it when the machine is loaded, and the README records both.
 
+Bench in four states
+--------------------
+
+``make bench-four-state`` runs the bench's eight runs on the RTL in four states, with the kit's cell and pad models and
+every register starting unknown. It was run from the commit that adds it, on the RTL frozen at ``e6ee40f``, and every
+run passed, in about 32 s for the eight runs one after another::
+
+  +test=workload +seed=1: pass
+  ...
+  bench in four states: 8 runs, 0 failed
+
+The workload printed ``FIGURE page_clear_cycles 4403`` as in the two-state runs. The clean MBIST run printed 10,250
+cycles against 10,249 there, with the same start and end times (22,335 and 124,635 ns), a difference in how the
+simulators order the bench's events within one time step (``tb/README.rst``).
+
+``make bench-four-state-fails`` runs the same with ``pb_port.sv`` edited so that the playback strobe register has no
+reset value. Five runs then fail, the workload among them, because ``pb_clk`` stays unknown and playback never ends::
+
+  +test=workload +seed=1: FAIL (build/bench4/bad/run/run2.log)
+  bench in four states: 8 runs, 5 failed
+
+The same edit passes all eight two-state runs in Verilator from its unique initial values (seed 1), where the register
+starts at a known level and toggles. Both targets now run in continuous integration and among the own checks of
+``make signoff``. They were not part of the clean-checkout run below.
+
 Fourth whole run: both levels from a clean checkout
 ---------------------------------------------------
 
