@@ -87,3 +87,6 @@ signoff/ftl_ctrl.toml -j 8``, about 11 minutes of checks). It ends ``SIGNOFF PAS
 and the record of the figures among them, with setup +0.558 ns, hold +0.070 ns, 2.62 mW and 0.023% of static drop,
 the figures of the run above. The bench's runs took 41 s in all there, over the bench's budget of 40 s
 (``ssr_chip_signoff.rst``).
+
+The same command on a clean worktree of commit ``eec2283`` gave ``SIGNOFF PASS ftl_ctrl: 28 passed`` again, with every
+figure above unchanged. The bench's runs took 36.4 s in all there.

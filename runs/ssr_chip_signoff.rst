@@ -1,6 +1,28 @@
 ssr_chip sign-off
 =================
 
+Fifth whole run: a clean checkout with the four-state bench
+-----------------------------------------------------------
+
+``make signoff THREADS=8`` was run on a clean worktree of commit ``eec2283``, which adds the bench in four states to
+the own checks, with an empty build folder. It exited with status 0 after 3 h 43 min, of which the top's DRC took
+8,913 s. The runs end::
+
+  SIGNOFF PASS ftl_ctrl: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+  OPEN  electrical   19 of 28 items passed, 334 s
+  PASS  lvs          27 of 27 items passed, 3001 s
+  PASS  drc          3 of 3 items passed, 8913 s
+  SIGNOFF OPEN ssr_chip (not signed off): 30 passed; open: electrical; not applicable: frozen, rebuilt, faults
+
+Every figure equals that of the fourth run below. At the top these are setup +0.655 ns in func and mbist and
++0.997 ns in shift, hold +0.094 ns, static drop 0.188 %, and power of 70.83 mW and 110.98 mW in the MBIST run
+(estimates). The partition gave setup +0.558 ns, hold +0.070 ns and 2.62 mW. The electrical check again fails only on
+the 16 DQ pads' 10.29 pF. The own checks gave the same figures as before: flat timing +0.619 ns (func, mbist),
++0.985 ns (shift) and hold +0.107 ns, three chains of 2,303, 2,303 and 2,302 flops shifted, no control output unknown
+after reset, five edges on every lookup, SRAM clock advance 1.088 to 1.242 ns and utilization 54.2 % at placement. The
+eight bench runs passed in four states, and every check failed on its bad input. Inside the sign-off runs the bench
+took 36.6 s at the top and 36.4 s at the partition, with the DRC running beside it.
+
 Bench time on an idle machine
 -----------------------------
 
