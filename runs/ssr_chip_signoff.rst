@@ -21,7 +21,8 @@ the 16 DQ pads' 10.29 pF. The own checks gave the same figures as before: flat t
 +0.985 ns (shift) and hold +0.107 ns, three chains of 2,303, 2,303 and 2,302 flops shifted, no control output unknown
 after reset, five edges on every lookup, SRAM clock advance 1.088 to 1.242 ns and utilization 54.2 % at placement. The
 eight bench runs passed in four states, and every check failed on its bad input. Inside the sign-off runs the bench
-took 36.6 s at the top and 36.4 s at the partition, with the DRC running beside it.
+took 36.6 s at the top and 36.4 s at the partition, with the DRC running beside it. ``make handoff`` then wrote 132
+files with no fault, the reports of the three sign-off runs among them.
 
 Bench time on an idle machine
 -----------------------------
