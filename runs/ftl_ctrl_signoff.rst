@@ -90,3 +90,40 @@ the figures of the run above. The bench's runs took 41 s in all there, over the 
 
 The same command on a clean worktree of commit ``eec2283`` gave ``SIGNOFF PASS ftl_ctrl: 28 passed`` again, with every
 figure above unchanged. The bench's runs took 36.4 s in all there.
+
+Release bars
+------------
+
+``signoff run signoff/ftl_ctrl.toml --release -j 8`` was run on the clean build of commit ``eec2283`` above (nine
+minutes). At a release only the chip bench counts, and the controller's unit bench is left out. Every check but one
+passed, with the figures of the run above::
+
+  PASS  coverage     3 of 3 items passed, 266 s
+  PASS  gatesim      16 of 16 items passed, 276 s
+  FAIL  mutants      1 of 2 items passed, 530 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+  SIGNOFF FAIL ftl_ctrl (not signed off): 27 passed; failed: mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, chip bench alone
+     - Value
+     - Release bar
+   * - Lines, branches covered
+     - 93.4%, 90.9%
+     - 90%
+   * - Mutants caught, all
+     - 25 of 30 (83.3%)
+     - 85%
+   * - Mutants caught, control
+     - 19 of 20 (95%)
+     - 70%
+
+Besides survivors 13, 21 and 26 of ``tb/README.rst``, the chip bench misses mutants 19 and 28, which drive
+``ch_die`` of the channel that gets no command. The sequencers read ``ch_die`` only with ``ch_valid``, so no pin of
+the chip shows them. A monitor in the chip bench that held the three copies' table and channel fields at zero outside
+their pulses passed all eight runs, but sign-off's design check refused it (``bench/inside``, 39 places where the
+bench reaches inside the design), so it was taken out again. The unit bench holds the same fields at zero and
+catches both mutants, which is why the ordinary sign-off passes. The partition therefore stands one mutant short of
+its release bar. The design and the draw were left as they are.
