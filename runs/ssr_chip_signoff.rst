@@ -1,6 +1,27 @@
 ssr_chip sign-off
 =================
 
+Release bars
+------------
+
+``signoff run signoff/ssr_chip.toml --release -j 8`` was run on the clean build of commit ``eec2283`` of the fifth
+run below, after the partition's own release run (``ftl_ctrl_signoff.rst``). It took 58 minutes, since a release of
+this size leaves the kit's extra rules out of the DRC (3,447 s). It ends::
+
+  FAIL  electrical   19 of 28 items passed, 269 s
+  PASS  mutants      2 of 2 items passed, 2030 s
+  PASS  lvs          27 of 27 items passed, 2640 s
+  PASS  drc          3 of 3 items passed, 3447 s
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail ftl_ctrl: .../rel_ftl/report.json says FAIL
+  SIGNOFF FAIL ssr_chip (not signed off): 29 passed; failed: electrical, levels; not applicable: frozen, rebuilt, faults
+
+Two items stand between the top and a release. Electrical fails on the 16 DQ pads' 10.29 pF, which is open in
+``signoff/pending`` and at a release counts as failed. Levels fails because the partition's release run stands one
+mutant short of its bar. Every other check passed at the release bars with the figures of the fifth run, the chip's
+mutants among them (27 of 30 and 17 of 20, with survivors 10, 24, 28, 99, 102 and 108 of ``tb/README.rst``), and the
+DRC without the extra rules again found nothing but the 1,062 bond-pad markers that it notes and does not count.
+
 Fifth whole run: a clean checkout with the four-state bench
 -----------------------------------------------------------
 
