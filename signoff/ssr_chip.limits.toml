@@ -71,7 +71,7 @@ output_ns = [0.0, 8.0]
 against = "pin"
 
 [[timing.port]]
-name = ["rec_valid", "rec_last", "rec_data*"]
+name = ["rec_valid", "rec_data*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 9.0]
 against = "pin"
@@ -92,7 +92,7 @@ against = "pin"
 # an outside driver on input-only pads; DQ is driven by the flash, whose
 # drive into the board is already inside its 9 ns, so DQ takes the pad's input transition
 [[timing.port]]
-name = ["clk", "rst_n", "rec_clk", "rec_valid", "rec_last", "rec_data*", "spi_sck", "spi_cs_n", "spi_mosi", "nand0_rb_n", "nand1_rb_n", "test_mode", "scan_en", "scan_in*"]
+name = ["clk", "rst_n", "rec_clk", "rec_valid", "rec_data*", "spi_sck", "spi_cs_n", "spi_mosi", "nand0_rb_n", "nand1_rb_n", "test_mode", "scan_en", "scan_in*"]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -109,3 +109,11 @@ max = 4800
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 40000
+
+# outline: 4,060 um wide, set by the 38 south pads, and high enough for a core that holds the ten
+# macros, the three ftl_ctrl partitions and the top's cells at 53% utilization; 9.57 mm2 with the
+# cells counted at synthesis (3.003 mm2 in all), 10.00 mm2 with them counted in the routed layout (3.192 mm2)
+[[goal]]
+figure = "die_area_um2"
+min = 9550000
+max = 10000000
