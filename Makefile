@@ -180,6 +180,15 @@ chip-floorplan-check: $(CHIP)/6_detail.odb
 	  || { grep "floorplan check" $(CHIP)/floorplan_check.log; exit 1; }
 	grep -E "utilization|chain lengths|um$$|floorplan check" $(CHIP)/floorplan_check.log
 
+# utilization of the core at synthesis (the floorplan), at placement and routed, fill left out
+.PHONY: chip-utilization
+chip-utilization: $(CHIP)/1_floorplan.odb $(CHIP)/6_detail.odb $(CHIP)/final.odb scripts/utilization.tcl
+	for def in 1_floorplan 6_detail final; do \
+	  UTILIZATION_DEF=$(CHIP)/$$def.def LEFS="$(CHIP_LEFS)" openroad -exit scripts/utilization.tcl 2>&1 | grep "mm2" \
+	    || exit 1; \
+	done > $(CHIP)/utilization.txt
+	cat $(CHIP)/utilization.txt
+
 # clock trees, against the partition's views
 FTL_VIEW_LIBS = $(foreach corner,slow typ fast,$(FTL)/views/ftl_ctrl_$(corner).lib)
 $(FTL_VIEW_LIBS): $(FTL)/views/ftl_ctrl.lef
@@ -538,7 +547,7 @@ check-lookup-fails: $(CHIP)/final.odb scripts/check_lookup.py tests/cases/lookup
 own_checks = flat-timing flat-timing-fails scan-shift-routed scan-shift-routed-fails xprop-routed xprop-routed-fails \
   check-lookup check-lookup-fails chip-clock-check-routed check-clock-tree-fails chip-floorplan-check \
   check-floorplan-fails check-pad-order check-pad-order-fails check-redundancy check-redundancy-fails \
-  bench-four-state bench-four-state-fails
+  bench-four-state bench-four-state-fails chip-utilization
 .PHONY: signoff own-checks
 # The own checks run from a line of their own, since make runs a line that calls it even under -n.
 signoff: ftl-gds ftl-views chip-gds

@@ -17,16 +17,8 @@ proc fail {text} {
 proc um {value} { expr {double($value) / $::micron} }
 
 # utilization
-set core [$block getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set used 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isCore] || [$master isBlock]} {
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
-  }
-}
-set utilization [expr {100.0 * $used / $core_area}]
+source scripts/utilization.tcl
+lassign [core_utilization $block] used core_area utilization
 puts [format "utilization %.1f %%" $utilization]
 if {$utilization > [dict get $target utilization_max]} {
   fail [format "utilization %.1f %% over %s %%" $utilization [dict get $target utilization_max]]
