@@ -57,8 +57,8 @@ fast     10.000 pF   0.278 pF  0         0          10.278 pF   10.000 pF    2.8
 The whole excess is the pad's own pin. The bond pad and the port wire add nothing in sign-off's reading. Each
 port's net joins its pad and its bond pad by abutment and has no wire, so the extraction writes no parasitics for
 the 16 nets (``Wire capacitance: 0.000`` in the reading), and the bond pad has no Liberty view that could give its
-pin a capacitance. The pending row and the project README's open items speak of the pad's "own pin and bond pad", but
-by these figures the 0.29 pF is the pin alone.
+pin a capacitance. The pending row and the README's open items once spoke of the pad's "own pin and bond pad", and
+were corrected to the pin alone by these figures.
 
 Table range of the kit's bidirectional pads
 -------------------------------------------
