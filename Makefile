@@ -356,10 +356,10 @@ model:
 
 # continuous integration
 # The partition runs through global placement and stitching, with its design checks, equivalence and
-# floorplan check. Each level's constraints are held to their limits by the early sign-off run, and the
-# top's netlist keeps its triplicated registers apart.
+# floorplan check. Each level's constraints are held to their limits by the early sign-off run, the
+# top's netlist keeps its triplicated registers apart, and the committed pad list keeps the pad order.
 ci: ci-function ftl-check ftl-equivalence ftl-floorplan-check check-floorplan-fails check-design-fails ci-early \
-  check-redundancy check-redundancy-fails bench-four-state bench-four-state-fails
+  check-redundancy check-redundancy-fails bench-four-state bench-four-state-fails check-pad-list check-pad-list-fails
 
 .PHONY: ci-function ci-early
 ci-function:
@@ -517,14 +517,40 @@ xprop-routed-fails: $(SCAN)/netlists/ssr_chip_final.v $(SCAN)/netlists/ftl_ctrl_
 	@! { $(call xprop,$(XPROP)/routed_bad/run,$(XPROP)/routed_bad/ssr_chip.v $(SCAN)/netlists/ftl_ctrl_final.v $(BOND_PAD_MODEL) $(SRAM_MODELS) $(KIT_MODELS)); }
 	grep "^pb_clk: UNKNOWN" $(XPROP)/routed_bad/run/xprop.log
 
-# pad order of the placed top against the specification's table
-.PHONY: check-pad-order check-pad-order-fails
-check-pad-order: $(CHIP)/6_detail.odb
-	python3 scripts/check_pad_order.py doc/plan.rst $(CHIP)/6_detail.def
+# pad list of the routed top, committed as a document
+PADLIST = build/padlist
+.PHONY: pad-list
+$(PADLIST)/pad_list.rst: $(CHIP)/final.odb scripts/pad_list.py scripts/check_pad_order.py
+	mkdir -p $(@D)
+	python3 scripts/pad_list.py $(CHIP)/final.def $@
 
-check-pad-order-fails: $(CHIP)/6_detail.odb
+pad-list: $(PADLIST)/pad_list.rst
+	cp $< doc/pad_list.rst
+
+# the committed pad list against the specification's table, which needs no build
+.PHONY: check-pad-list check-pad-list-fails
+check-pad-list:
+	python3 scripts/check_pad_order.py doc/plan.rst doc/pad_list.rst
+
+check-pad-list-fails: tests/cases/pad_list_swapped.sed
+	mkdir -p $(PADLIST)
+	sed -f $< doc/pad_list.rst > $(PADLIST)/pad_list_bad.rst
+	! cmp -s doc/pad_list.rst $(PADLIST)/pad_list_bad.rst || { echo "the case changes nothing in doc/pad_list.rst"; exit 1; }
+	! python3 scripts/check_pad_order.py doc/plan.rst $(PADLIST)/pad_list_bad.rst > $(PADLIST)/pad_list_bad.log 2>&1
+	grep "south pad 4 is nand0_ce_n\[1\], the specification has nand0_ce_n\[0\]" $(PADLIST)/pad_list_bad.log
+
+# pad order of the placed top against the specification's table, and the committed pad list against one
+# written afresh from the routed top
+.PHONY: check-pad-order check-pad-order-fails
+check-pad-order: $(CHIP)/6_detail.odb $(PADLIST)/pad_list.rst check-pad-list
+	python3 scripts/check_pad_order.py doc/plan.rst $(CHIP)/6_detail.def
+	diff doc/pad_list.rst $(PADLIST)/pad_list.rst || { echo "doc/pad_list.rst is not the routed top's, make pad-list"; exit 1; }
+
+check-pad-order-fails: $(CHIP)/6_detail.odb $(PADLIST)/pad_list.rst check-pad-list-fails
 	! python3 scripts/check_pad_order.py tests/cases/pad_order_swapped.rst $(CHIP)/6_detail.def > $(CHIP)/pad_order_bad.log 2>&1
 	grep -q "west pad 5 is spi_sck, the specification has spi_cs_n" $(CHIP)/pad_order_bad.log
+	! diff $(PADLIST)/pad_list_bad.rst $(PADLIST)/pad_list.rst > $(PADLIST)/pad_list_stale.log
+	grep "nand0_ce_n\[0\]" $(PADLIST)/pad_list_stale.log
 
 # five-edge table lookup on the routed top's netlist, and a macro read enable one register late that it must catch
 LOOKUP = build/lookup
