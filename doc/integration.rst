@@ -1,13 +1,21 @@
-Seedeater-SSR integration notes
-===============================
+Seedeater-SSR integration manual
+================================
 
-The die and its controller partition are handed over as views built from the routed databases. ``make handoff``
-writes them to ``build/handoff/``, together with the reports of the sign-off runs that judged them, and lists every
-file with its SHA-256 digest in ``manifest.csv``. The design is not signed off yet (see the README's status), so the
-hand-off is a preliminary one.
+Seedeater-SSR is a solid-state recorder controller in IHP SG13G2 at 100 MHz. The die ``ssr_chip`` carries an 87-pad
+ring, ten SRAM macros, memory BIST, three scan chains and three placed copies of the hardened partition ``ftl_ctrl``
+(``u_ftl0``, ``u_ftl1`` and ``u_ftl2``). This manual gives the integration team what it needs to place the die in a
+package and on a board, and to reuse the partition: the views of both levels, the pads, clocks, resets and modes, the
+IR-drop budget that the levels share and the partition's abstract.
 
-Contents
---------
+The design is not signed off. The partition has passed its whole sign-off, the top's whole sign-off ends open on
+the DQ pads' load, and both levels fail at the release bars. Every view described here is therefore a preliminary
+one, and the open items at the end of this manual say what stands between it and a release.
+
+Views and corners
+-----------------
+
+``make handoff`` writes the views of both levels to ``build/handoff/`` from the routed databases, together with the
+reports of the sign-off runs that judged them, and lists every file with its SHA-256 digest in ``manifest.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -15,59 +23,289 @@ Contents
    * - File
      - Content
    * - ``ssr_chip/ssr_chip.gds``
-     - The die with its pad ring, bond pads, seal ring and fill, the partition's layout included
+     - The die with its pad ring, bond pads, seal ring and fill tiles, the partition's layout included
    * - ``ssr_chip/ssr_chip.lef``
      - Abstract of the die, 4,060 x 2,396.52 um
    * - ``ssr_chip/ssr_chip_CORNER.lib``
-     - Timing model of the die in mode func, one for each of the slow, typical and fast corners
+     - Timing model of the die in mode func, one for each corner
    * - ``ssr_chip/ssr_chip.v``
      - Routed netlist, fill and antenna diode cells included
    * - ``ssr_chip/ssr_chip_CORNER.spef``
-     - Parasitics of the routed die
+     - Parasitics of the routed die, one file for each corner
    * - ``ssr_chip/ssr_chip_MODE.sdc``
-     - Constraints of modes func, mbist and shift, each in one file
+     - Constraints of modes func, mbist and shift, one file for each
    * - ``ssr_chip/ssr_chip_pads.csv``
-     - Pad list in the order of each side
-   * - ``ftl_ctrl/ftl_ctrl.*``
-     - The same views of the controller partition (``.gds``, ``.lef``, ``.v``, a ``.lib`` and ``.spef`` for each
-       corner, and ``.sdc`` for modes func and shift)
+     - The pad list in package order
+   * - ``ftl_ctrl/ftl_ctrl.gds``
+     - The partition with its own fill tiles, which the top's fill keeps clear of
+   * - ``ftl_ctrl/ftl_ctrl.lef``
+     - Abstract of the partition, 460.8 x 230.58 um
+   * - ``ftl_ctrl/ftl_ctrl_CORNER.lib``
+     - Timing model of the partition, the one that the die was built and signed off with
+   * - ``ftl_ctrl/ftl_ctrl.v``
+     - Routed netlist of the partition
+   * - ``ftl_ctrl/ftl_ctrl_CORNER.spef``
+     - Parasitics of the routed partition, one file for each corner
+   * - ``ftl_ctrl/ftl_ctrl_MODE.sdc``
+     - Constraints of modes func and shift, one file for each
    * - ``reports/RUN/``
      - Sign-off reports: setup, hold, slew, capacitance, fanout and skew for each mode and corner, static IR drop and
        power, the MBIST and workload simulations, and ``report.json`` with every figure
 
-Pads
-----
+``CORNER`` is one of the kit's three corners with 5% on-chip variation: ``slow`` at 1.08 V and 125 C, ``typ`` at
+1.2 V and 25 C, and ``fast`` at 1.32 V and -40 C. Each corner's timing model is written in a session with that
+corner alone, because a session with several corners loaded gives every model the slow corner's clock-to-output
+delays. The models are written from constraints without the board's drivers and loads, which a model would otherwise
+count into every arc, so their tables take the board's drive and load directly.
 
-The pad list gives each pad's side, its position along that side, its signal or supply, the I/O cell and the centre of
-its bond pad in die coordinates. Positions run west to east on the south and north sides and south to north on the
-west and east sides, as in the specification's pad table. The south order is the specification's own and still has to
-be confirmed against the flash-stack board.
+The hand-off constraints are those of sign-off. They carry 5% derates, 300 ps of setup uncertainty on ``clk`` and
+600 ps on every other clock, 50 ps for hold, 10 pF on every output, a ``sg13g2_buf_4`` driving each input-only pad
+and a 1.2 ns transition on DQ. The written files keep the commands but not the reasons for the exceptions, which
+stand in the project's constraint files under ``constraints/``.
 
-The bond pads are 70 um squares on TopMetal2. In the die's LEF the supply pins (``VDD`` and ``VSS`` at 1.2 V,
-``IOVDD`` and ``IOVSS`` at 3.3 V) are the bond pads themselves, and each signal pin is the TopMetal1 strip under its
-bond pad where the database joins the pad.
-
-Timing views
-------------
-
-Each corner's timing model is written in a session with that corner alone. A session with several corners loaded
-would give every model the slow corner's clock-to-output delays. The models come from constraints without the board's
-drivers and loads, which the models would otherwise count into every arc, so the tables take the board's drive and
-load directly. The die's model covers mode func. The partition's model is the one that the die was built and signed
-off with.
-
-The hand-off constraints are those of sign-off: 5% derates, 300 ps of setup uncertainty on the core clock and 600 ps
-on the others, 50 ps for hold, 10 pF on every output, a ``sg13g2_buf_4`` driving each input-only pad and a 1.2 ns
-transition on DQ. The written files keep the commands but not the reasons for the exceptions, which stand in the
-project's constraint files.
-
-The parasitic extraction has one model, so the three corners' SPEF files hold the same values. The nets between a port
-and its pad join by abutment and have no wire, so they have no entry in the die's SPEF.
-
-Reports
--------
+The parasitic extraction has one model, so the three corners' SPEF files hold the same values. The nets between a
+port and its pad join by abutment and have no wire, so they have no entry in the die's SPEF.
 
 A sign-off run's reports are copied only when every file that the run read is unchanged since, by its digest in the
 run's ``report.json``. Otherwise ``make handoff`` fails and names the changed files, so a hand-off never pairs views
-with reports of an earlier build. The MBIST simulation is the bench's MBIST runs in sign-off, which print
-``FIGURE mbist_cycles`` for the clean run over all ten macros before the planted fault.
+with the reports of an earlier build.
+
+Pads and pin order
+------------------
+
+The pads are listed in *Seedeater-SSR pad list*, in package order, with each pad's side, its position along that
+side and its bond pad centre in die coordinates, the pad cell, the port or supply net, the direction, the drive and
+the supply domain. ``make pad-list`` writes that document from the routed top, and the hand-off's
+``ssr_chip_pads.csv`` holds the same rows with each pad's instance name. Continuous integration holds the committed
+list to the order of the specification's pad table (``make check-pad-list``), and the whole sign-off also requires it
+to equal a list written afresh from the routed top (``make check-pad-order``).
+
+Signal pads are the kit's ``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut16mA`` for outputs and
+``sg13g2_IOPadInOut16mA`` for the flash data buses. The die's supplies are ``VDD`` and ``VSS`` for the 1.2 V core and
+``IOVDD`` and ``IOVSS`` for the 3.3 V pad ring. The bond pads are 70 um squares on TopMetal2. In the die's LEF the
+supply pins are the bond pads themselves, and each signal pin is the TopMetal1 strip under its bond pad where the
+database joins the pad.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk``
+     - The board, through the west pad ``clk``
+     - 10 ns, 40 ns in shift
+     - All logic outside the two domains below, the ten macros and the three partitions
+   * - ``rec_clk``
+     - The payload, through the north pad ``rec_clk``
+     - 20 ns, asynchronous to ``clk``
+     - Record capture, the record FIFO's write side and ``rec_ready``
+   * - ``spi_sck``
+     - The host, through the west pad ``spi_sck``
+     - 100 ns at the fastest, asynchronous, runs only inside a frame
+     - SPI shift register
+   * - ``pb_clk``
+     - Forwarded on its output pad, ``clk`` divided by two
+     - 20 ns
+     - Times ``pb_valid``, ``pb_last`` and ``pb_data`` at the sink
+   * - ``nandN_we_n``, ``nandN_re_n``
+     - Forwarded on their output pads, ``clk`` divided by two while active
+     - 20 ns
+     - ``WE#`` times the command, address and write data at the flash, ``RE#`` the read data from it
+
+``N`` is 0 or 1. Each forwarded clock is a toggle register beside its pad, and the constraints declare it as a clock
+generated on the output port. No logic runs on a divided clock. The registers beside each forwarded clock change in
+the core cycle in which it falls and never on the edge that raises it, and flash read data are captured two core
+cycles after ``RE#`` falls, as a multicycle path from the ``RE#`` clock.
+
+``rec_clk`` crosses to ``clk`` through a Gray-pointer FIFO, ``spi_sck`` through a toggle handshake with held data,
+and each R/B# input through a two-register synchronizer. Each crossing is bounded by one core period and has no hold
+check. The ``clk`` tree is rooted near the ``clk`` pad and reaches the ten macros, the partitions' clock pins,
+balanced against the insertion delay of their views, and the top's registers. The macros' clocks run about 1.1 ns
+ahead of their I/O registers at the slow corner, measured at 1.09 to 1.24 ns (``make chip-clock-check-routed`` on the
+routed top of ``82ab71e``). The ``rec_clk`` and ``spi_sck`` trees stay local to their pads.
+
+In test mode every domain runs on ``clk``: the ``rec_clk`` and ``spi_sck`` domains take it through test clock
+multiplexers, and a lockup latch stands wherever a scan chain crosses from one clock tree to another.
+
+Resets
+------
+
+``rst_n`` is the chip reset, active low. It is asserted asynchronously and released through synchronizers, three in
+the ``clk`` domain and one in the ``rec_clk`` domain. Each partition copy and the top's logic take their reset from a
+vote of their own over the three ``clk`` synchronizers. The record soft reset also asserts the ``rec_clk``
+synchronizer. The SPI frame logic has no synchronizer, because it is cleared while ``spi_cs_n`` is high or ``rst_n``
+is low, and a frame must not overlap the release of ``rst_n``. The constraints bound ``rst_n`` like the R/B# inputs,
+to one core period with no hold check.
+
+The soft resets are synchronous clears in the ``clk`` domain, set by the ``CONTROL`` register over SPI: record,
+playback, channel 0, channel 1 and codec. The controllers and the tables are reset only by ``rst_n``. What each reset
+clears is given in *Seedeater-SSR interface*, Resets. While ``test_mode`` is 1 each synchronizer passes ``rst_n``
+straight through, so scan controls every reset.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Entered by
+     - Clocks
+     - Constraints
+   * - func
+     - ``test_mode`` and ``scan_en`` at 0, MBIST idle
+     - All of the clocks above
+     - Functional paths, ``A_BIST_EN`` held at 0
+   * - mbist
+     - ``test_mode`` at 0 and an MBIST start over SPI
+     - As in func
+     - The MBIST controller to the macros' BIST ports and their outputs to the compare, ``A_BIST_EN`` held at 1
+   * - shift
+     - ``test_mode`` and ``scan_en`` at 1
+     - ``clk`` alone, at its shift period
+     - Scan paths, every port held to 40% of the period against ``clk``
+
+The die leaves reset in mode func. MBIST starts when the host writes 1 to bit 0 of ``MBIST_CONTROL`` (0x28). The start
+is accepted only while the controllers are idle and ``CONTROL`` bits 4:0 are all 1, which holds the record, playback,
+channel and codec units in soft reset. Otherwise it is refused with ``MBIST_STATUS`` bit 2 and ``IRQ_STATUS`` bit 7.
+MBIST runs March C- on all ten macros at once. At the end ``MBIST_STATUS`` shows done (bit 1) and one fail bit per macro
+(bits 12:3), and ``IRQ_STATUS`` bit 1 is set. The clean run over all ten macros took 10,249 cycles (bench ``mbist`` in
+sign-off, RTL of ``e6ee40f``). MBIST overwrites the tables and the page buffers, so every table word reads as
+unformatted until the next format. The registers are described in *Seedeater-SSR interface*, Registers and MBIST.
+
+Scan shifts with ``test_mode`` at 1 and ``scan_en`` at 1. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``
+through ``u_ftlN`` and a third of the top's flops, and the chains hold 2,303, 2,303 and 2,302 flops
+(``make scan-shift-routed`` on the routed top of ``82ab71e``). While ``test_mode`` is 1 every flash chip enable is
+high, every ``WP#`` is low, the DQ drivers are off and the DQ inputs are held off the read capture registers, so
+shifting sends nothing to a fitted flash stack. The ``scan_out`` pads are low while ``test_mode`` is 0. No constraint
+set covers the capture cycle, with ``test_mode`` at 1 and ``scan_en`` at 0.
+
+IR-drop budget
+--------------
+
+Static drop is held to 3% of each rail under both the functional workload and the MBIST run. The levels share that
+budget as below, and each level's sign-off limits hold it to its own share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Functional workload
+     - MBIST run in mode mbist
+     - Run (commit)
+   * - ``ssr_chip``
+     - 2.5%
+     - VDD 0.170%, VSS 0.188%
+     - 0.554% at most
+     - run record *ssr_chip sign-off* and ``signoff/ssr_chip_mbist.toml`` (routed top of ``82ab71e``)
+   * - ``ftl_ctrl``
+     - 0.5%
+     - 0.023%
+     - Not run at this level
+     - run record *ftl_ctrl sign-off*
+
+Every figure is an estimate, since it rests on the partitions' power from their Liberty views and on activity from a
+zero-delay run.
+
+Partition abstract
+------------------
+
+``ftl_ctrl`` is 460.8 x 230.58 um. It routes its signals up to Metal4 and carries its grid on Metal5 and TopMetal1.
+The abstract blocks Metal1 to TopMetal1 over the whole outline, so no top wire crosses a copy below TopMetal2, and the
+top's TopMetal2 carries power alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Ports
+   * - North
+     - 77, in the middle 72 um
+     - Metal2 and Metal4
+     - The table interface (``tbl_*``), which faces band T
+   * - West
+     - 117
+     - Metal3
+     - ``clk``, ``rst_n``, scan, host command, state port, checkpoint clear, hold and error injection, which face the
+       register file and the restore walk by the west pads
+   * - South
+     - 175
+     - Metal2 and Metal4
+     - Channel commands, slot completion, the record window and the voted status, which face bands D and S
+
+The top keeps 50 um above and below each copy, reaching 50 um past its ends, and 20 um west of it free of logic, as
+soft keep-outs in which only buffers may stand. The abstract gives each input's gate from the layer where the wire
+inside the partition first reaches it, and the top's floorplan enters that gate for every layer, so that the router's
+antenna repair and sign-off's antenna check read the top's wiring at such a pin alike.
+
+The partition's supply pins are ``VDD`` and ``VSS``, twelve TopMetal1 straps each, 3.28 um wide at a 40 um pitch
+across the rows. Inside, the Metal1 rails follow the rows and reach TopMetal1 through via stacks, and Metal5 straps
+mid-row, four rows apart, join TopMetal1 as well. The top's TopMetal2 straps cross the copies and join each copy's
+TopMetal1 supply pins by vias alone.
+
+The partition's ports are budgeted at 40% of the period each way against the clock, which holds up to 2 mm of
+buffered top wire and the top's register or voter. ``state_word`` and ``state_load`` have budgets of their own, set
+by the restore walk. Outputs see 0.06 pF, the top's first repeater and about 300 um of wire.
+
+Status and open items
+---------------------
+
+The figures below come from *Seedeater-SSR*, Status, and name the run and commit that made them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run (commit)
+   * - ``ssr_chip`` sign-off
+     - SIGNOFF OPEN, 30 checks passed, electrical open
+     - ``make signoff`` on a clean checkout of ``eec2283``, whose flow builds the layout of ``82ab71e``
+   * - ``ftl_ctrl`` sign-off
+     - SIGNOFF PASS, 28 checks
+     - ``make signoff`` on a clean checkout of ``eec2283``
+   * - ``ssr_chip`` at the release bars
+     - FAIL on electrical (the DQ load) and levels (the partition's release run), 29 checks passed
+     - ``signoff run --release`` on the clean build of ``eec2283``
+   * - ``ftl_ctrl`` at the release bars
+     - FAIL on mutants alone, 27 checks passed
+     - ``signoff run --release`` on the clean build of ``eec2283``
+   * - Setup, slow corner, every mode
+     - top +0.655 ns (func and mbist) and +0.997 ns (shift), ``ftl_ctrl`` +0.558 ns
+     - run record *ssr_chip sign-off* (routed top of ``82ab71e``), run record *ftl_ctrl sign-off* (``30f68c4``)
+   * - Hold, fast and slow corners, every mode
+     - top +0.094 ns, ``ftl_ctrl`` +0.070 ns
+     - run record *ssr_chip sign-off* (routed top of ``82ab71e``), run record *ftl_ctrl sign-off* (``30f68c4``)
+   * - Power, typical corner
+     - 70.8 mW on the functional workload, 111.0 mW over the clean MBIST run (estimates)
+     - run record *ssr_chip sign-off* (routed top of ``82ab71e``), ``signoff/ssr_chip_mbist.toml``
+
+These items are open.
+
+- The 16 DQ pads carry 10.29 pF at the slow corner, where the delay tables of every bidirectional pad in the kit end
+  at 10 pF. The load is the board load of the hand-off constraints and the pad's own pin, 0.292 pF slow, 0.284 pF
+  typical and 0.278 pF fast, with nothing from the bond pad or the port wire. It closes with a kit view of the pad past
+  10.3 pF or a DQ board load of at most 9.7 pF. The row stands in sign-off's pending list and is recorded in run
+  record *ssr_chip DQ pad load* (clean build of ``eec2283``).
+- The south pin order is this design's own. It stays open until it is confirmed against the flash-stack board.
+- The bond pads are the kit's TopMetal2 squares. Each port's pin stands on its pad's TopMetal1 pin under the bond
+  pad, so no signal wire uses TopMetal2, but the bond pads themselves are on that layer.
+- The kit's extra rules mark 23 minimum-area pieces where the deck cuts the partitions' wiring at their outlines.
+  Sign-off does not count them, since they lie inside copies that passed on their own, and a release of a design of
+  this size leaves the extra rules out. The full GDS has no such piece (run record *ssr_chip sign-off*).
+- At a release, which counts only the chip bench, ``ftl_ctrl`` catches 25 of 30 mutants, 83.3% against a bar of
+  85%, in a release run on the clean build of ``eec2283`` (run record *ftl_ctrl sign-off*). Two of the survivors
+  drive ``ch_die`` of a channel without a command, which no pin shows. The controller's unit bench catches them, and
+  counts outside a release.
+- Mutation testing leaves survivors, each listed with the reason that it survives in *Testbench of ssr_chip*,
+  Mutation testing. The reasons rest on reading the RTL, not on a proof.
+- The bench's eight runs took 24.3 to 36.6 s in the latest runs, within their budget of 40 s, but 40.4 to 47 s in
+  earlier runs under load, so their margin depends on the machine's load (run record *ssr_chip sign-off*).
