@@ -73,13 +73,17 @@ module record_source (
     send = active && queue.size() > 0 && (ready_seen || ignore_ready);
     if (send && idle_percent > 0 && int'(next_random() % 100) < idle_percent)
       send = 0;
-    #(launch);
-    if (send) begin
-      rec_valid = 1'b1;
-      rec_data  = queue.pop_front();
-    end else begin
-      rec_valid = hold_valid;
-      rec_data  = hold_valid ? 8'(next_random()) : rec_data;
+
+    // an idle edge would change no pin, so it waits for no launch and adds no time step
+    if (send || hold_valid || rec_valid) begin
+      #(launch);
+      if (send) begin
+        rec_valid = 1'b1;
+        rec_data  = queue.pop_front();
+      end else begin
+        rec_valid = hold_valid;
+        rec_data  = hold_valid ? 8'(next_random()) : rec_data;
+      end
     end
   end
 

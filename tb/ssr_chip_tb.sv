@@ -598,14 +598,18 @@ module ssr_chip_tb;
     word = {high, low};
   endtask
 
-  task automatic map_entry(int block, output logic [27:0] entry);
+  task automatic map_word(int block, output logic [56:0] data);
     logic [63:0] word;
     logic [31:0] status;
-    logic [56:0] data;
     table_read(block / 2048, (block / 2) % 1024, word, status);
     check(status[1] && !status[2] && !status[4] && !status[5],
           $sformatf("map word of logical block %0d: TABLE_STATUS %02h", block, status));
     data = word_data(word);
+  endtask
+
+  task automatic map_entry(int block, output logic [27:0] entry);
+    logic [56:0] data;
+    map_word(block, data);
     entry = block % 2 ? data[55:28] : data[27:0];
   endtask
 
@@ -623,6 +627,7 @@ module ssr_chip_tb;
   // programmed pages against the reference images
   task automatic check_programmed(int block, int count, int first, int checked);
     logic [27:0] entry;
+    logic [56:0] data;
     int          mapped = -1;
     int          logical;
     int          page;
@@ -631,7 +636,13 @@ module ssr_chip_tb;
     for (int index = 0; index < count && index < checked; index++) begin
       logical = block + 2 * (index / 128) + index % 2;
       page = (index / 2) % 64;
-      map_entry(logical, entry);
+
+      // one map word holds an even logical block and the next, so read it once for all their pages
+      if (logical / 2 != mapped) begin
+        map_word(logical, data);
+        mapped = logical / 2;
+      end
+      entry = logical % 2 ? data[55:28] : data[27:0];
       physical = int'(entry[12:0]);
       check(entry[27] && int'(entry[26:20]) > page,
             $sformatf("logical block %0d: map entry %07h does not hold page %0d", logical, entry, page));
@@ -1443,7 +1454,7 @@ module ssr_chip_tb;
 
     // channel 1's read is sent after channel 0's, so its timeout is the last failure
     step("a die on each channel that never becomes ready");
-    reg_write(TIMEOUT, 32'd30000);
+    reg_write(TIMEOUT, 32'd5000);
     reg_write(IRQ_STATUS, 32'h3ff);
     flash00.stuck = 1;
     flash10.stuck = 1;
@@ -1506,7 +1517,28 @@ module ssr_chip_tb;
 
   endtask
 
+  // closing checks of every run
+  task automatic end_run();
+    // without an injected upset the three copies never disagree, so a fault inside one copy shows here
+    if (test != "tmr") begin
+      logic [31:0] flags;
+      reg_read(VOTE_FLAGS, flags);
+      check(flags[2:0] == 3'b000, $sformatf("VOTE_FLAGS %0b without an upset", flags[2:0]));
+      reg_read(RECOVERY_COUNTS, flags);
+      check(flags == 32'h0, $sformatf("RECOVERY_COUNTS %08h without an upset", flags));
+    end
+    check(spi.miso_errors == 0, $sformatf("spi_miso was high outside read data %0d times", spi.miso_errors));
+    check(flash00.violations + flash01.violations + flash10.violations + flash11.violations == 0, "flash protocol violations");
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
   // run selection
+  bit          chosen = 0;
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("test=%s", test));
@@ -1532,31 +1564,67 @@ module ssr_chip_tb;
       end
     join_none
     load_reference();
-    case (test)
-      "smoke":    test_smoke();
-      "workload": test_workload();
-      "mbist":    test_mbist();
-      "tmr":      test_tmr();
-      "tables":   test_tables();
-      "resets":   test_resets();
-      "errors":   test_errors();
-      default:    give_up($sformatf("unknown test %s", test));
-    endcase
-    // without an injected upset the three copies never disagree, so a fault inside one copy shows here
-    if (test != "tmr") begin
-      logic [31:0] flags;
-      reg_read(VOTE_FLAGS, flags);
-      check(flags[2:0] == 3'b000, $sformatf("VOTE_FLAGS %0b without an upset", flags[2:0]));
-      reg_read(RECOVERY_COUNTS, flags);
-      check(flags == 32'h0, $sformatf("RECOVERY_COUNTS %08h without an upset", flags));
+    if (!(test inside {"smoke", "workload", "mbist", "tmr", "tables", "resets", "errors"}))
+      give_up($sformatf("unknown test %s", test));
+    chosen = 1;
+  end
+
+  // each test runs in a process of its own, since one process for all tests became a single C++ function whose
+  // compilation took most of the build time
+  initial begin
+    wait (chosen);
+    if (test == "smoke") begin
+      test_smoke();
+      end_run();
     end
-    check(spi.miso_errors == 0, $sformatf("spi_miso was high outside read data %0d times", spi.miso_errors));
-    check(flash00.violations + flash01.violations + flash10.violations + flash11.violations == 0, "flash protocol violations");
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL %0d errors", errors);
-    $finish;
+  end
+
+  initial begin
+    wait (chosen);
+    if (test == "workload") begin
+      test_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (chosen);
+    if (test == "mbist") begin
+      test_mbist();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (chosen);
+    if (test == "tmr") begin
+      test_tmr();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (chosen);
+    if (test == "tables") begin
+      test_tables();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (chosen);
+    if (test == "resets") begin
+      test_resets();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (chosen);
+    if (test == "errors") begin
+      test_errors();
+      end_run();
+    end
   end
 
 endmodule
