@@ -18,64 +18,22 @@
     "sync": false
   },
   "bench": {
-    "top": "ssr_chip_tb",
+    "top": "partition_tb",
     "files": [
       "rtl/ssr_pkg.sv",
-      "rtl/gf13_pkg.sv",
-      "rtl/bch_chien.sv",
-      "rtl/bch_enc.sv",
-      "rtl/bch_fix.sv",
-      "rtl/bch_kes.sv",
-      "rtl/bch_syn.sv",
-      "rtl/clk_gate.sv",
-      "rtl/clk_mux.sv",
-      "rtl/gf13_mul.sv",
-      "rtl/gf13_mul_const.sv",
-      "rtl/gf13_square.sv",
-      "rtl/mbist_collar.sv",
-      "rtl/mbist_ctrl.sv",
-      "rtl/nand_seq.sv",
-      "rtl/pb_port.sv",
-      "rtl/pbuf_ctrl.sv",
-      "rtl/pbuf_stream.sv",
-      "rtl/rec_port.sv",
-      "rtl/regs.sv",
-      "rtl/rst_sync.sv",
-      "rtl/secded_decode.sv",
-      "rtl/secded_encode.sv",
-      "rtl/spi_slave.sv",
-      "rtl/sram_1024x64.sv",
-      "rtl/sram_512x64.sv",
-      "rtl/ssr_chip.sv",
-      "rtl/sync_bit.sv",
-      "rtl/table_engine.sv",
-      "rtl/test_and.sv",
-      "rtl/tmr_restore.sv",
-      "rtl/tmr_vote.sv",
-      "rtl/vote3.sv",
-      "tb/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv",
-      "tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv",
-      "tb/nand_flash.sv",
-      "tb/playback_sink.sv",
-      "tb/record_source.sv",
-      "tb/spi_host.sv",
-      "tb/ssr_chip_tb.sv"
+      "tb/partition/table_responder.sv",
+      "tb/partition/partition_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
-    "instance": "dut.u_ftl0",
     "plusargs": [
       "+test=smoke",
       "+test=workload +seed=1",
-      "+test=mbist +macro_fault=u_state1 +macro_fault_row=700 +macro_fault_bit=37 +macro_fault_from=2",
-      "+test=mbist +macro_fault=u_pbuf1a +macro_fault_row=300 +macro_fault_bit=5 +macro_fault_value=0 +macro_fault_from=2",
-      "+test=tmr +seed=1",
-      "+test=tables",
-      "+test=resets +seed=2",
-      "+test=errors +seed=3"
+      "+test=record +seed=2",
+      "+test=faults +seed=3",
+      "+test=rebase +seed=4",
+      "+test=state +seed=5"
     ],
     "timescale": "1ns/1ps"
   },
