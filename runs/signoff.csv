@@ -1,8 +1,4 @@
 name,figure,value
-ftl_ctrl,bench_mbist_cycles,10249
-ftl_ctrl,bench_mbist_end_ns,124635
-ftl_ctrl,bench_mbist_start_ns,22335
-ftl_ctrl,bench_page_clear_cycles,4403
 ftl_ctrl,cell_area_um2,60132.8
 ftl_ctrl,core_area_um2,101483
 ftl_ctrl,die_area_um2,106251
@@ -10,7 +6,7 @@ ftl_ctrl,excepted_endpoints,0
 ftl_ctrl,exceptions,2
 ftl_ctrl,hold_slack_ns,0.069638
 ftl_ctrl,period_ns,10
-ftl_ctrl,power_mw,2.61608
+ftl_ctrl,power_mw,2.6177
 ftl_ctrl,setup_slack_ns,0.558449
 ftl_ctrl,synth_cells,2839
 ftl_ctrl,timed_endpoints,3154
