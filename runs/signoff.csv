@@ -24,7 +24,7 @@ ssr_chip,hold_slack_ns,0.093926
 ssr_chip,max_delays_ns,10
 ssr_chip,multicycles,3
 ssr_chip,period_ns,10
-ssr_chip,power_mw,70.8305
+ssr_chip,power_mw,72.4119
 ssr_chip,setup_slack_ns,0.655366
 ssr_chip,synth_cells,29471
 ssr_chip,timed_endpoints,46200
