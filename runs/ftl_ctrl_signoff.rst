@@ -127,3 +127,55 @@ their pulses passed all eight runs, but sign-off's design check refused it (``be
 bench reaches inside the design), so it was taken out again. The unit bench holds the same fields at zero and
 catches both mutants, which is why the ordinary sign-off passes. The partition therefore stands one mutant short of
 its release bar. The design and the draw were left as they are.
+
+Release with the partition's own bench
+--------------------------------------
+
+The partition's design file now names a bench of the partition alone, ``partition_tb`` in ``tb/partition/``, which
+drives one controller through its ports and checks it against stand-ins for the table engine, the channels and their
+slots, the record fill and the restore walk. The chip bench still tests the three copies where they stand, and the
+unit bench stays an extra bench, which a release leaves out. The pads' Liberty left the partition's corners, since
+no bench of the partition reads a pad any more.
+
+``signoff run signoff/ftl_ctrl.toml --release -j 6`` on commit ``3f91d1c``, with the layout of the clean build of
+``221733a`` (whose layout inputs ``3f91d1c`` leaves unchanged, and whose GDS and DEF equal those of ``eec2283``),
+took 4 minutes 11 seconds::
+
+  PASS  coverage     3 of 3 items passed, 126 s
+  PASS  bench        9 of 9 items passed, 163 s
+  PASS  gatesim      12 of 12 items passed, 210 s
+  PASS  mutants      2 of 2 items passed, 250 s
+  PASS  record       14 of 14 items passed, 0 s
+  SIGNOFF PASS ftl_ctrl: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chip bench alone, ``eec2283``
+     - ``partition_tb``, ``3f91d1c``
+     - Release bar
+   * - Lines, branches covered
+     - 93.4%, 90.9%
+     - 99.2%, 98.1%
+     - 90%
+   * - Mutants caught, all
+     - 25 of 30 (83.3%)
+     - 30 of 30 (100%)
+     - 85%
+   * - Mutants caught, control
+     - 19 of 20 (95%)
+     - 20 of 20 (100%)
+     - 70%
+   * - Bench runs, RTL
+     - 
+     - 4.1 s for six runs
+     - 40 s
+   * - Power, typical corner
+     - 2.616 mW (chip workload)
+     - 2.618 mW (partition workload)
+     - 
+
+Timing, layout, DRC, LVS and IR figures are those of the run above, since the layout is the same. The record of
+figures in ``runs/signoff.csv`` was renewed for the partition: the four bench figures that only the chip bench printed
+(``bench_mbist_*`` and ``bench_page_clear_cycles``) left it, and the power became 2.6177 mW.
