@@ -139,12 +139,13 @@ no bench of the partition reads a pad any more.
 
 ``signoff run signoff/ftl_ctrl.toml --release -j 6`` on commit ``3f91d1c``, with the layout of the clean build of
 ``221733a`` (whose layout inputs ``3f91d1c`` leaves unchanged, and whose GDS and DEF equal those of ``eec2283``),
-took 4 minutes 11 seconds::
+took 4 minutes 11 seconds, and again on ``d410765``, which renews the top's recorded power, in 4 minutes 13 seconds
+with the same checks and figures. The second run ends::
 
-  PASS  coverage     3 of 3 items passed, 126 s
-  PASS  bench        9 of 9 items passed, 163 s
+  PASS  bench        9 of 9 items passed, 171 s
+  PASS  coverage     3 of 3 items passed, 174 s
   PASS  gatesim      12 of 12 items passed, 210 s
-  PASS  mutants      2 of 2 items passed, 250 s
+  PASS  mutants      2 of 2 items passed, 251 s
   PASS  record       14 of 14 items passed, 0 s
   SIGNOFF PASS ftl_ctrl: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
 
@@ -153,7 +154,7 @@ took 4 minutes 11 seconds::
 
    * - Figure
      - Chip bench alone, ``eec2283``
-     - ``partition_tb``, ``3f91d1c``
+     - ``partition_tb``, ``d410765``
      - Release bar
    * - Lines, branches covered
      - 93.4%, 90.9%
@@ -168,8 +169,8 @@ took 4 minutes 11 seconds::
      - 20 of 20 (100%)
      - 70%
    * - Bench runs, RTL
-     - 
-     - 4.1 s for six runs
+     - 37.2 s (``make signoff`` of ``5687da6``)
+     - 3.4 s for six runs
      - 40 s
    * - Power, typical corner
      - 2.616 mW (chip workload)

@@ -1,8 +1,107 @@
 ssr_chip sign-off
 =================
 
-Release bars
-------------
+Release with the changed limits and the partition's own bench
+-------------------------------------------------------------
+
+The locked top limits changed in two places: ``rec_ready`` falls under the catch-all port entry in place of the
+``rec_last`` input, and the die's area became a goal of 9.55 to 10.00 mm2. The partition got a bench of its own
+(``ftl_ctrl_signoff.rst``), and the chip bench lost some idle simulated time (``tb/README.rst``, section Run times).
+The layout did not change.
+
+``make ftl-gds ftl-views chip-gds THREADS=8`` on a clean worktree of commit ``221733a`` rebuilt both levels in
+33 minutes, with DEF, netlist and views equal byte for byte to those of the clean build of ``eec2283``. The worktree
+was then moved to ``5687da6``, which changes no layout input, and ``make signoff THREADS=8`` ran every sign-off and
+own check on that build. Its runs end::
+
+  SIGNOFF PASS ftl_ctrl: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+  OPEN  electrical   19 of 28 items passed, 373 s
+  PASS  drc          3 of 3 items passed, 8000 s
+  SIGNOFF OPEN ssr_chip (not signed off): 30 passed; open: electrical; not applicable: frozen, rebuilt, faults
+
+The whole ``make signoff`` took 2 h 41 min and exited with status 0. The second power and IR run in mode mbist gave
+110.98 mW and 0.554%, and every own check passed beside its bad input with the figures of the clean build of
+``eec2283``: flat timing +0.619 ns setup (+0.985 ns in shift) and +0.107 ns hold, chains of 2,303, 2,303 and 2,302
+flops shifted on the routed netlist, 21 of 21 control outputs known after reset, five edges on every lookup, SRAM
+clock advance 1.09 to 1.24 ns, 78 sets of triplicated registers, and the pad order. ``make chip-utilization`` gave
+the core's utilization::
+
+  1_floorplan.def: cells, macros and partitions 3.007 mm2, core 5.799 mm2, utilization 51.9 %, die 9.730 mm2
+  6_detail.def: cells, macros and partitions 3.145 mm2, core 5.799 mm2, utilization 54.2 %, die 9.730 mm2
+  final.def: cells, macros and partitions 3.192 mm2, core 5.799 mm2, utilization 55.0 %, die 9.730 mm2
+
+The first line counts the synthesized netlist as the floorplan places it, before scan, buffering and the clock
+tree. The specification sizes the core for 53%, which the routed layout exceeds by two points, and the die's area
+of 9.730 mm2 lies within its goal.
+
+The lock, timing and goals checks pass on the new limits. The record port's ``rec_ready`` meets the catch-all entry
+with the 8.0 ns output delay of the record port's constraints, and sign-off no longer notes an entry without a port.
+
+The release runs were made on the same build from a worktree of ``3f91d1c``, which adds the two benches, and again
+from ``d410765``, after the first top release had failed on the recorded power. The top's power rose from 70.83 to
+72.41 mW with the bench's change, because the workload run now spends less simulated time idle, and its pads' share
+rose from 29.90 to 31.43 mW. The record in ``runs/signoff.csv`` was renewed with ``signoff run signoff/ssr_chip.toml
+--only power --record``. The runs on ``d410765`` end::
+
+  SIGNOFF PASS ftl_ctrl: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+  FAIL  electrical   19 of 28 items passed, 373 s
+          fail capacitance/func/slow_1p08V_125C: 16 pins over; worst u_pad_nand0_dq_0/pad 1.029e+04 fF (at most 1e+04)
+  PASS  drc          3 of 3 items passed, 3317 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF FAIL ssr_chip (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults
+
+The second power and IR run in mode mbist (``signoff run signoff/ssr_chip_mbist.toml --only power,ir``) on
+``d410765`` gave 110.99 mW and 0.554%, since the MBIST window of the run did not change. The top's release run fails
+on the DQ pads' load alone, which ``signoff/pending`` lists and which a release counts as
+failed (``ssr_chip_dq_load.rst``). The release run of the top took 55 minutes, with the DRC (kit's extra rules left
+out) at 3,317 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``make signoff``, ``5687da6``
+     - Release, ``d410765``
+   * - Verdict
+     - OPEN, electrical (listed)
+     - FAIL, electrical (listed)
+   * - Setup, func and mbist / shift
+     - +0.655 / +0.997 ns
+     - +0.655 / +0.997 ns
+   * - Hold
+     - +0.094 ns
+     - +0.094 ns
+   * - Static IR drop
+     - 0.188%
+     - 0.188%
+   * - Power, typical corner (estimate)
+     - 70.83 mW
+     - 72.41 mW
+   * - Die area (goal 9.55 to 10.00 mm2)
+     - 9.730 mm2
+     - 9.730 mm2
+   * - Utilization, routed
+     - 55.0%
+     - 55.0%
+   * - Mutants, all / control
+     - 27 of 30 / 17 of 20
+     - 27 of 30 / 17 of 20
+   * - Lines, branches
+     - 97.5%, 95.7%
+     - 97.5%, 95.7%
+   * - Bench, eight runs in the bench check
+     - 24.9 s (bench of ``5687da6``)
+     - 22.7 s (30.7 s in the release of ``3f91d1c``)
+
+The bench times in whole runs follow the machine's load more than the bench. Each of these runs shared the machine
+with another sign-off run, at load averages between 8 and 16. Side by side at one load, the change cut the eight runs
+from 23.4 to 21.3 s by hand and from 31.8 to 25.6 s in a bench check (``tb/README.rst``). The partition's bench step
+fell from 37.2 s (the chip bench, ``make signoff`` of ``5687da6``) to 3.4 s (its own bench, release of ``d410765``).
+
+Release bars, first run
+-----------------------
 
 ``signoff run signoff/ssr_chip.toml --release -j 8`` was run on the clean build of commit ``eec2283`` of the fifth
 run below, after the partition's own release run (``ftl_ctrl_signoff.rst``). It took 58 minutes, since a release of
