@@ -7,8 +7,8 @@ ring, ten SRAM macros, memory BIST, three scan chains and three placed copies of
 package and on a board, and to reuse the partition: the views of both levels, the pads, clocks, resets and modes, the
 IR-drop budget that the levels share and the partition's abstract.
 
-The design is not signed off. The partition has passed its whole sign-off, the top's whole sign-off ends open on
-the DQ pads' load, and both levels fail at the release bars. Every view described here is therefore a preliminary
+The design is not signed off. The partition passes its whole sign-off and its release run. The top's whole
+sign-off ends open and its release run fails, both on the DQ pads' load alone. Every view described here is therefore a preliminary
 one, and the open items at the end of this manual say what stands between it and a release.
 
 Views and corners
@@ -268,16 +268,16 @@ The figures below come from *Seedeater-SSR*, Status, and name the run and commit
      - Run (commit)
    * - ``ssr_chip`` sign-off
      - SIGNOFF OPEN, 30 checks passed, electrical open
-     - ``make signoff`` on a clean checkout of ``eec2283``, whose flow builds the layout of ``82ab71e``
+     - ``make signoff`` of ``5687da6`` on the clean build of ``221733a``'s layout
    * - ``ftl_ctrl`` sign-off
      - SIGNOFF PASS, 28 checks
-     - ``make signoff`` on a clean checkout of ``eec2283``
+     - ``make signoff`` of ``5687da6``
    * - ``ssr_chip`` at the release bars
-     - FAIL on electrical (the DQ load) and levels (the partition's release run), 29 checks passed
-     - ``signoff run --release`` on the clean build of ``eec2283``
+     - FAIL on electrical alone (the DQ load), 30 checks passed
+     - ``signoff run --release`` on ``d410765``, same build
    * - ``ftl_ctrl`` at the release bars
-     - FAIL on mutants alone, 27 checks passed
-     - ``signoff run --release`` on the clean build of ``eec2283``
+     - SIGNOFF PASS, 28 checks
+     - ``signoff run --release`` on ``d410765``, same build
    * - Setup, slow corner, every mode
      - top +0.655 ns (func and mbist) and +0.997 ns (shift), ``ftl_ctrl`` +0.558 ns
      - run record *ssr_chip sign-off* (routed top of ``82ab71e``), run record *ftl_ctrl sign-off* (``30f68c4``)
@@ -285,8 +285,8 @@ The figures below come from *Seedeater-SSR*, Status, and name the run and commit
      - top +0.094 ns, ``ftl_ctrl`` +0.070 ns
      - run record *ssr_chip sign-off* (routed top of ``82ab71e``), run record *ftl_ctrl sign-off* (``30f68c4``)
    * - Power, typical corner
-     - 70.8 mW on the functional workload, 111.0 mW over the clean MBIST run (estimates)
-     - run record *ssr_chip sign-off* (routed top of ``82ab71e``), ``signoff/ssr_chip_mbist.toml``
+     - 72.4 mW on the functional workload, 111.0 mW over the clean MBIST run (estimates)
+     - run record *ssr_chip sign-off* (release of ``d410765``), ``signoff/ssr_chip_mbist.toml``
 
 These items are open.
 
@@ -301,11 +301,9 @@ These items are open.
 - The kit's extra rules mark 23 minimum-area pieces where the deck cuts the partitions' wiring at their outlines.
   Sign-off does not count them, since they lie inside copies that passed on their own, and a release of a design of
   this size leaves the extra rules out. The full GDS has no such piece (run record *ssr_chip sign-off*).
-- At a release, which counts only the chip bench, ``ftl_ctrl`` catches 25 of 30 mutants, 83.3% against a bar of
-  85%, in a release run on the clean build of ``eec2283`` (run record *ftl_ctrl sign-off*). Two of the survivors
-  drive ``ch_die`` of a channel without a command, which no pin shows. The controller's unit bench catches them, and
-  counts outside a release.
-- Mutation testing leaves survivors, each listed with the reason that it survives in *Testbench of ssr_chip*,
-  Mutation testing. The reasons rest on reading the RTL, not on a proof.
-- The bench's eight runs took 24.3 to 36.6 s in the latest runs, within their budget of 40 s, but 40.4 to 47 s in
-  earlier runs under load, so their margin depends on the machine's load (run record *ssr_chip sign-off*).
+- Mutation testing of the chip leaves survivors, each listed with the reason that it survives in *Testbench of
+  ssr_chip*, Mutation testing. The reasons rest on reading the RTL, not on a proof.
+- The chip bench's eight runs took 22.7 to 30.7 s inside whole sign-off runs that shared the machine with another
+  run, against their budget of 40 s, so their margin depends on the machine's load (run record *ssr_chip
+  sign-off*).
+- No sign-off mode times the scan capture cycle, with ``test_mode`` high and ``scan_en`` low.
