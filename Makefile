@@ -309,7 +309,7 @@ FLAT_SPEF = $(foreach level,$(FTL) $(CHIP),$(foreach corner,slow fast,$(level)/s
 flat_timing = ( $(chip_env) SDC=constraints/ssr_chip/$(1).sdc MODE=$(1) CORNERS=$(2) FIGURES=$(3) EDIT=$(4) \
   sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(5) 2>&1 || { tail -30 $(5); exit 1; } )
 .PHONY: flat-timing flat-timing-fails
-flat-timing: $(FLAT_SPEF) scripts/flat_timing.tcl $(CHIP_SDC)
+flat-timing: $(FLAT_SPEF) scripts/flat_timing.tcl scripts/timing_setup.tcl $(CHIP_SDC)
 	mkdir -p $(FLAT) && rm -f $(FLAT)/figures.txt
 	status=0; \
 	for mode in func mbist shift; do \
@@ -322,10 +322,41 @@ flat-timing: $(FLAT_SPEF) scripts/flat_timing.tcl $(CHIP_SDC)
 	test $$status -eq 0 && test `wc -l < $(FLAT)/figures.txt` -eq 6
 
 # the check must fail when one copy of the partition is slower than its netlist and parasitics say
-flat-timing-fails: $(FLAT_SPEF) scripts/flat_timing.tcl tests/cases/flat_timing_bad.tcl
+flat-timing-fails: $(FLAT_SPEF) scripts/flat_timing.tcl scripts/timing_setup.tcl tests/cases/flat_timing_bad.tcl
 	mkdir -p $(FLAT) && rm -f $(FLAT)/figures_bad.txt
 	! $(call flat_timing,func,slow,$(FLAT)/figures_bad.txt,tests/cases/flat_timing_bad.tcl,$(FLAT)/bad.log) > /dev/null
 	grep "flat timing failed: setup slack .* is negative at u_ftl1/" $(FLAT)/bad.log
+
+# Boundary timing holds every pin of the partition's copies, timed through the partition's Liberty views as
+# sign-off times the top, against the same pin in flat timing. Setup is compared at the slow corner and
+# hold at the fast one, in modes func and shift. Each views session writes the slacks that the netlists
+# session after it compares, and every mode and corner runs before the target fails.
+BOUNDARY = build/boundary
+boundary_timing = ( $(chip_env) SDC=constraints/ssr_chip/$(1).sdc MODE=$(1) CORNERS=$(2) PARTITIONS=$(3) \
+  SLACKS=$(4)/$(3)_$(1)_$(2).txt VIEWS_SLACKS=$(4)/views_$(1)_$(2).txt DIFFERENCES=$(4)/differences.txt EDIT=$(5) \
+  sta -no_init -no_splash -exit scripts/boundary_timing.tcl > $(4)/$(3)_$(1)_$(2).log 2>&1 \
+  || { tail -30 $(4)/$(3)_$(1)_$(2).log; exit 1; } )
+.PHONY: boundary-timing boundary-timing-fails
+boundary-timing: $(FLAT_SPEF) $(FTL_VIEW_LIBS) scripts/boundary_timing.tcl scripts/timing_setup.tcl $(CHIP_SDC)
+	mkdir -p $(BOUNDARY) && rm -f $(BOUNDARY)/*.txt $(BOUNDARY)/*.log
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    { $(call boundary_timing,$$mode,$$corner,views,$(BOUNDARY),) > /dev/null \
+	      && $(call boundary_timing,$$mode,$$corner,netlists,$(BOUNDARY),) > /dev/null; } \
+	      || { status=1; grep -h "boundary timing failed" $(BOUNDARY)/*_$${mode}_$$corner.log; }; \
+	  done; \
+	done; \
+	cat $(BOUNDARY)/differences.txt; \
+	test $$status -eq 0 && test `grep -c " pins, " $(BOUNDARY)/differences.txt` -eq 4
+
+# the check must fail when one copy's view is faster than its netlist and parasitics say
+boundary-timing-fails: $(FLAT_SPEF) $(FTL_VIEW_LIBS) scripts/boundary_timing.tcl scripts/timing_setup.tcl \
+  tests/cases/boundary_timing_bad.tcl
+	mkdir -p $(BOUNDARY)/bad && rm -f $(BOUNDARY)/bad/*.txt $(BOUNDARY)/bad/*.log
+	$(call boundary_timing,func,slow,views,$(BOUNDARY)/bad,tests/cases/boundary_timing_bad.tcl) > /dev/null
+	! $(call boundary_timing,func,slow,netlists,$(BOUNDARY)/bad,) > /dev/null
+	grep "boundary timing failed: the view promises .* setup slack at u_ftl1/" $(BOUNDARY)/bad/netlists_func_slow.log
 
 # layout pictures, drawn by KLayout from the placed DEF
 layout_image = klayout -zz -r scripts/layout_image.py -rd def_file=$(1) -rd lefs="$(2)" -rd image=$(3) \
