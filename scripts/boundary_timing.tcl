@@ -81,6 +81,7 @@ if {$partitions ne "views"} {
   set untimed 0
   set bins {under_10 0 under_25 0 under_50 0 under_100 0 under_200 0 over_200 0}
   set over {}
+  set differences {}
   dict for {pin row} $rows {
     set views [dict get $reference $pin]
     set flat_slack [lindex $row 1]
@@ -95,6 +96,7 @@ if {$partitions ne "views"} {
     } else {
       incr compared
       set difference [expr {$view_slack - $flat_slack}]
+      lappend differences $difference
       set picoseconds [expr {abs($difference) * 1000.0}]
       foreach bin [dict keys $bins] {
         if {$bin eq "over_200" || $picoseconds < [string range $bin 6 end]} {
@@ -112,8 +114,11 @@ if {$partitions ne "views"} {
   }
 
   set file [open $::env(DIFFERENCES) a]
-  puts $file [format "%s %s %d pins, %d compared, %d untimed, %d clock, %d over %.0f ps, differences in ps %s" \
-    $mode $name [dict size $rows] $compared $untimed $clock_pins [llength $over] [expr {$limit * 1000}] $bins]
+  set optimistic [llength [lmap difference $differences { expr {$difference > 0 ? 1 : [continue]} }]]
+  set median [expr {$compared ? [lindex [lsort -real $differences] [expr {$compared / 2}]] * 1000 : 0}]
+  puts $file [format "%s %s %d pins, %d compared, %d untimed, %d clock, %d over %.0f ps, %d with more slack\
+    in the views, median difference %+.0f ps, differences in ps %s" $mode $name [dict size $rows] $compared \
+    $untimed $clock_pins [llength $over] [expr {$limit * 1000}] $optimistic $median $bins]
   foreach entry $over {
     lassign $entry pin views row difference
     lassign $views direction view_slack view_arrival view_end view_start view_endpoint
