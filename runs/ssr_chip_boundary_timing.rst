@@ -90,6 +90,6 @@ What was not compared
 * Sign-off's own timing reports. They read sign-off's own extraction and Liberty, so this comparison runs both
   sides in sessions of its own, where only the partition's model differs.
 
-The check fails on this build, on the four optimistic paths above. ``make boundary-timing-fails`` sets the late derate
-of ``u_ftl1``'s view to 0.8 in place of 1.05, and the check fails there on 209 pins of ``u_ftl1`` in func at
+The check fails on this build, on the four optimistic paths above. ``make boundary-timing-fails`` sets the late
+derate of ``u_ftl1``'s view to 0.8 in place of 1.05, and the check fails there on 209 pins of ``u_ftl1`` in func at
 the slow corner.

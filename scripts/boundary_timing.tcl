@@ -33,7 +33,9 @@ proc worst_through {copy pin direction} {
   if {$path eq ""} { return {none - - - -} }
   set inside {}
   foreach point [get_property $path points] {
-    if {[string match $copy/* [get_full_name [get_property $point pin]]]} { lappend inside [get_property $point arrival] }
+    if {[string match $copy/* [get_full_name [get_property $point pin]]]} {
+      lappend inside [get_property $point arrival]
+    }
   }
   set arrival [lindex $inside [expr {$direction eq "input" ? 0 : "end"}]]
   set last [lindex [get_property $path points] end]
