@@ -342,8 +342,8 @@ boundary-timing: $(FLAT_SPEF) $(FTL_VIEW_LIBS) scripts/boundary_timing.tcl scrip
 	status=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    { $(call boundary_timing,$$mode,$$corner,views,$(BOUNDARY),) > /dev/null \
-	      && $(call boundary_timing,$$mode,$$corner,netlists,$(BOUNDARY),) > /dev/null; } \
+	    { $(call boundary_timing,$${mode},$${corner},views,$(BOUNDARY),) > /dev/null \
+	      && $(call boundary_timing,$${mode},$${corner},netlists,$(BOUNDARY),) > /dev/null; } \
 	      || { status=1; grep -h "boundary timing failed" $(BOUNDARY)/*_$${mode}_$$corner.log; }; \
 	  done; \
 	done; \

@@ -15,6 +15,10 @@ build held no parasitics yet, because its sign-off run had not reached their ext
 from the build's final databases by the flow's extraction step with the Makefile's settings, each level and
 corner in a session of its own, into a scratch folder that the sessions read as the build.
 
+``make boundary-timing`` was run again at commit ``5069688`` on the same build, once its whole sign-off had written
+the build's own parasitics, and gave the same table and the same six paths to the picosecond. That run named its
+logs by corner alone, and the target was corrected to name them by mode and corner.
+
 Each mode and corner takes two OpenSTA sessions with the same kit Liberty, the top's netlist and parasitics, the
 mode's constraints and propagated clocks. The first times each copy by the partition's view of that corner, as
 sign-off does, and the second by the copy's netlist and parasitics, as flat timing does. Each session finds the
