@@ -816,6 +816,17 @@ module ssr_chip_tb;
     return -1;
   endfunction
 
+  // the macros whose fail bits MBIST_STATUS shows, by instance name
+  function automatic string failing_macros(logic [9:0] bits);
+    string names [10] = '{"u_map0", "u_map1", "u_map2", "u_map3", "u_state0", "u_state1",
+                          "u_pbuf0a", "u_pbuf0b", "u_pbuf1a", "u_pbuf1b"};
+    string listed = "";
+    for (int index = 0; index < 10; index++)
+      if (bits[index])
+        listed = {listed, listed == "" ? "" : " ", names[index]};
+    return listed == "" ? "none" : listed;
+  endfunction
+
   task automatic run_mbist(string what, output logic [31:0] result, output longint cycles);
     longint start;
     reg_write(IRQ_ENABLE, 32'(1) << IRQ_MBIST);
@@ -869,6 +880,8 @@ module ssr_chip_tb;
     $display("FIGURE mbist_cycles %0d", cycles);
     reg_read(MBIST_STATUS, result);
     check(result[1] && !result[0] && !result[2] && result[12:3] == 10'h0, $sformatf("clean MBIST: MBIST_STATUS %08h", result));
+    $display("MBIST_STATUS %08h after the clean run: %0d cycles, failing macros %s", result, cycles,
+             failing_macros(result[12:3]));
     expect_irq_bit(IRQ_MBIST, 1, "clean MBIST");
     expect_irq_bit(IRQ_REFUSED, 1, "command during MBIST");
     reg_write(IRQ_ENABLE, 32'(1) << IRQ_DONE);
@@ -905,6 +918,8 @@ module ssr_chip_tb;
     run_mbist("MBIST with a planted fault", result, cycles);
     check(result[12:3] == 10'(1) << faulty,
           $sformatf("planted fault in %s: MBIST_STATUS fail bits %03h, expected %03h", fault, result[12:3], 10'(1) << faulty));
+    $display("MBIST_STATUS %08h after the run with a fault planted in %s: %0d cycles, failing macros %s", result, fault,
+             cycles, failing_macros(result[12:3]));
     reg_write(CONTROL, 32'h0);
   endtask
 
