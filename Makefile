@@ -604,11 +604,12 @@ check-lookup-fails: $(CHIP)/final.odb scripts/check_lookup.py tests/cases/lookup
 own_checks = flat-timing flat-timing-fails scan-shift-routed scan-shift-routed-fails xprop-routed xprop-routed-fails \
   check-lookup check-lookup-fails chip-clock-check-routed check-clock-tree-fails chip-floorplan-check \
   check-floorplan-fails check-pad-order check-pad-order-fails check-redundancy check-redundancy-fails \
-  bench-four-state bench-four-state-fails chip-utilization
+  bench-four-state bench-four-state-fails chip-utilization handoff-fails
 .PHONY: signoff own-checks
 # The own checks run from a line of their own, since make runs a line that calls it even under -n.
 signoff: ftl-gds ftl-views chip-gds
 	mkdir -p build/signoff
+	git describe --always --dirty --abbrev=7 > build/signoff/commit
 	status=0; \
 	signoff run signoff/ftl_ctrl.toml -j $(THREADS) || status=1; \
 	signoff run signoff/ssr_chip.toml -j $(THREADS) || status=1; \
@@ -650,7 +651,22 @@ handoff_views = ftl_ctrl/ftl_ctrl.gds=$(FTL)/final.gds ftl_ctrl/ftl_ctrl.v=$(FTL
   $(foreach mode,func mbist shift,ssr_chip/ssr_chip_$(mode).sdc=$(CHIP)/sdc/ssr_chip_$(mode).sdc)
 handoff_sources = $(filter-out %.lib,$(foreach view,$(handoff_views),$(lastword $(subst =, ,$(view))))) \
   $(FTL)/views/ftl_ctrl.lef $(CHIP)/views/ssr_chip.lef
-.PHONY: handoff
-handoff: $(handoff_sources) scripts/handoff.py
-	python3 scripts/handoff.py $(HANDOFF) $(addprefix --view ,$(handoff_views)) \
-	  --run build/signoff/ftl_ctrl --run build/signoff/ssr_chip --run build/signoff/ssr_chip_mbist
+signoff_runs = build/signoff/ftl_ctrl build/signoff/ssr_chip build/signoff/ssr_chip_mbist
+.PHONY: handoff handoff-fails mode-reports
+handoff: $(handoff_sources) scripts/handoff.py scripts/mode_reports.py
+	python3 scripts/handoff.py $(HANDOFF) $(addprefix --view ,$(handoff_views)) $(addprefix --run ,$(signoff_runs)) \
+	  --commit build/signoff/commit
+
+# The hand-off refuses a run whose inputs have changed since: here a copy of the partition's run that
+# names one input with another digest.
+handoff-fails: scripts/handoff.py
+	rm -rf build/handoff_bad && mkdir -p build/handoff_bad/ftl_ctrl
+	python3 -c 'import json, sys; run = json.load(open(sys.argv[1])); name = sorted(run["inputs"])[0]; \
+	  run["inputs"][name] = "0" * 64; json.dump(run, open(sys.argv[2], "w"))' \
+	  build/signoff/ftl_ctrl/report.json build/handoff_bad/ftl_ctrl/report.json
+	! python3 scripts/handoff.py build/handoff_bad/out --run build/handoff_bad/ftl_ctrl > build/handoff_bad/out.log 2>&1
+	grep -q "ftl_ctrl was run on other files than these" build/handoff_bad/out.log
+
+# the excerpt of the sign-off runs by level and mode that runs/ keeps
+mode-reports: scripts/mode_reports.py
+	python3 scripts/mode_reports.py --out runs/reports_by_mode.rst --commit build/signoff/commit $(signoff_runs)

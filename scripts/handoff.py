@@ -4,13 +4,15 @@ import csv
 import hashlib
 import json
 import shutil
+import subprocess
 import sys
 from pathlib import Path
 
 # report files that go out with each sign-off run
 REPORTS = ["report.json", "timing/*/*/setup.rpt", "timing/*/*/hold.rpt", "timing/*/*/max_slew.rpt",
            "timing/*/*/max_capacitance.rpt", "timing/*/*/max_fanout.rpt", "timing/*/*/max_skew.rpt",
-           "ir/VDD.log", "ir/VSS.log", "power/power.log", "bench/run.test=mbist*.log", "bench/run.test=workload*.log"]
+           "ir/VDD.log", "ir/VSS.log", "power/power.log", "bench/run.test=mbist*.log", "bench/run.test=workload*.log",
+           "gatesim/final/run.test=mbist*.log"]
 
 
 def digest(path):
@@ -26,6 +28,7 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--view", action="append", default=[], help="DEST=SOURCE")
     parser.add_argument("--run", action="append", default=[], help="sign-off run folder")
+    parser.add_argument("--commit", default="", help="file that holds the commit the runs were made from")
     args = parser.parse_args()
     out = Path(args.out)
     if out.exists():
@@ -64,6 +67,17 @@ def main():
                 manifest.append((str(dest), str(path)))
                 found += 1
         print(f"{folder.name}: SIGNOFF {run['verdict']} (signoff {run['version']}), {found} report files")
+
+    # the summary by level and mode, from the same runs
+    if args.run and not faults:
+        summary = Path("reports") / "by_mode.rst"
+        (out / summary).parent.mkdir(parents=True, exist_ok=True)
+        command = [sys.executable, str(Path(__file__).with_name("mode_reports.py")), "--out", str(out / summary)]
+        command += (["--commit", args.commit] if args.commit else []) + args.run
+        if subprocess.run(command).returncode:
+            faults.append("the summary by mode could not be written")
+        else:
+            manifest.append((str(summary), "scripts/mode_reports.py"))
 
     with open(out / "manifest.csv", "w", newline="") as listing:
         table = csv.writer(listing)
