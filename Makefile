@@ -605,14 +605,16 @@ own_checks = flat-timing flat-timing-fails scan-shift-routed scan-shift-routed-f
   check-lookup check-lookup-fails chip-clock-check-routed check-clock-tree-fails chip-floorplan-check \
   check-floorplan-fails check-pad-order check-pad-order-fails check-redundancy check-redundancy-fails \
   bench-four-state bench-four-state-fails chip-utilization handoff-fails
+# RELEASE=1 judges both levels at the release bars, where an open item fails.
+release_flag = $(if $(RELEASE),--release)
 .PHONY: signoff own-checks
 # The own checks run from a line of their own, since make runs a line that calls it even under -n.
 signoff: ftl-gds ftl-views chip-gds
 	mkdir -p build/signoff
 	git describe --always --dirty --abbrev=7 > build/signoff/commit
 	status=0; \
-	signoff run signoff/ftl_ctrl.toml -j $(THREADS) || status=1; \
-	signoff run signoff/ssr_chip.toml -j $(THREADS) || status=1; \
+	signoff run signoff/ftl_ctrl.toml $(release_flag) -j $(THREADS) || status=1; \
+	signoff run signoff/ssr_chip.toml $(release_flag) -j $(THREADS) || status=1; \
 	signoff run signoff/ssr_chip_mbist.toml --only power,ir -j $(THREADS) || status=1; \
 	echo $$status > build/signoff/runs_failed
 	$(MAKE) -k own-checks; status=$$?; test $$status -eq 0 && test `cat build/signoff/runs_failed` -eq 0
