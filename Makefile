@@ -388,9 +388,11 @@ model:
 # continuous integration
 # The partition runs through global placement and stitching, with its design checks, equivalence and
 # floorplan check. Each level's constraints are held to their limits by the early sign-off run, the
-# top's netlist keeps its triplicated registers apart, and the committed pad list keeps the pad order.
+# top's netlist keeps its triplicated registers apart, the committed pad list keeps the pad order, and the
+# clean MBIST runs alike with the kit's SRAM models.
 ci: ci-function ftl-check ftl-equivalence ftl-floorplan-check check-floorplan-fails check-design-fails ci-early \
-  check-redundancy check-redundancy-fails bench-four-state bench-four-state-fails check-pad-list check-pad-list-fails
+  check-redundancy check-redundancy-fails bench-four-state bench-four-state-fails check-pad-list check-pad-list-fails \
+  mbist-kit-sram mbist-kit-sram-fails
 
 .PHONY: ci-function ci-early
 ci-function:
@@ -527,6 +529,40 @@ bench_four_state = rm -rf $(1) && mkdir -p $(1) && $(call need_files,$(2) $(CHIP
   echo "bench in four states: $$runs runs, $$failed failed"; \
   test $$runs -gt 0 && test $$failed -eq 0
 
+# The bench's MBIST run on the RTL with the kit's own SRAM models in place of the bench's, beside the same run
+# with the bench's models in the same simulator. The clean MBIST must report no failing macro, in the same
+# cycles and with the same MBIST_STATUS, under both. The kit's models cannot plant a fault, so that run must go
+# on to the planted-fault step and find no fail bit there. The case breaks the kit model's BIST data mux in a
+# run-time copy, and the clean run must then differ.
+MBIST_KIT = build/mbist_kit
+KIT_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_SRAM_CORE = $(KIT_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+KIT_SRAM_MODELS = $(foreach sram,$(SRAMS),$(KIT_SRAM_DIR)/$(sram).v)
+MBIST_KIT_ARGS = --timescale 1ns/1ps -DFUNCTIONAL +test=mbist +macro_fault=u_state1 +macro_fault_row=700 \
+  +macro_fault_bit=37 +macro_fault_from=2 +period_ns=10
+# $(call mbist_run,FOLDER,SRAM_MODEL_FILES): the run, whose bench check may fail; prints its MBIST_STATUS lines
+mbist_run = rm -rf $(1) && mkdir -p $(1) && $(call need_files,$(2) $(KIT_MODELS)) && \
+  printf '%s\n' $(KIT_MODELS) $(2) $(CHIP_SOURCES) $(filter-out $(SRAM_MODELS),$(CHIP_BENCH)) > $(1)/files.f && \
+  { $(call simulate_untimed,$(1)/files.f,ssr_chip_tb,$(1)/run.log,$(MBIST_KIT_ARGS)); } ; \
+  echo "$(1):"; grep "^MBIST_STATUS\|^FIGURE mbist_cycles\|^ERROR" $(1)/run.log
+# $(call mbist_same,BENCH_MODEL_FOLDER,KIT_MODEL_FOLDER)
+mbist_same = clean=`grep "^MBIST_STATUS .* after the clean run: " $(1)/run.log`; \
+  test -n "$$clean" && echo "$$clean" | grep -q "failing macros none$$" && grep -qxF "$$clean" $(2)/run.log && \
+  grep -q "planted fault in u_state1: MBIST_STATUS fail bits 000, expected 020" $(2)/run.log
+
+.PHONY: mbist-kit-sram mbist-kit-sram-fails
+mbist-kit-sram:
+	@$(call mbist_run,$(MBIST_KIT)/bench,$(SRAM_MODELS))
+	@$(call mbist_run,$(MBIST_KIT)/kit,$(KIT_SRAM_MODELS) $(KIT_SRAM_CORE))
+	@$(call mbist_same,$(MBIST_KIT)/bench,$(MBIST_KIT)/kit) && echo "clean MBIST alike with the kit's SRAM models"
+
+mbist-kit-sram-fails: mbist-kit-sram
+	rm -rf $(MBIST_KIT)/bad && mkdir -p $(MBIST_KIT)/bad
+	sed 's/assign DIN_MUX=(A_BIST_EN==1.b1)?A_BIST_DIN:A_DIN;/assign DIN_MUX=A_DIN;/' $(KIT_SRAM_CORE) > $(MBIST_KIT)/bad/core.v
+	! cmp -s $(KIT_SRAM_CORE) $(MBIST_KIT)/bad/core.v || { echo "the case changes nothing in the core model"; exit 1; }
+	@$(call mbist_run,$(MBIST_KIT)/bad/run,$(KIT_SRAM_MODELS) $(MBIST_KIT)/bad/core.v)
+	@! { $(call mbist_same,$(MBIST_KIT)/bench,$(MBIST_KIT)/bad/run); } && echo "the broken model's clean MBIST differs"
+
 .PHONY: bench-four-state bench-four-state-fails
 bench-four-state:
 	@$(call bench_four_state,$(BENCH4)/rtl,$(CHIP_SOURCES))
@@ -604,7 +640,7 @@ check-lookup-fails: $(CHIP)/final.odb scripts/check_lookup.py tests/cases/lookup
 own_checks = flat-timing flat-timing-fails scan-shift-routed scan-shift-routed-fails xprop-routed xprop-routed-fails \
   check-lookup check-lookup-fails chip-clock-check-routed check-clock-tree-fails chip-floorplan-check \
   check-floorplan-fails check-pad-order check-pad-order-fails check-redundancy check-redundancy-fails \
-  bench-four-state bench-four-state-fails chip-utilization handoff-fails
+  bench-four-state bench-four-state-fails chip-utilization handoff-fails mbist-kit-sram mbist-kit-sram-fails
 # RELEASE=1 judges both levels at the release bars, where an open item fails.
 release_flag = $(if $(RELEASE),--release)
 .PHONY: signoff own-checks
