@@ -50,7 +50,12 @@ reports of the sign-off runs that judged them, and lists every file with its SHA
      - Constraints of modes func and shift, one file for each
    * - ``reports/RUN/``
      - Sign-off reports: setup, hold, slew, capacitance, fanout and skew for each mode and corner, static IR drop and
-       power, the MBIST and workload simulations, and ``report.json`` with every figure
+       power, the MBIST simulations on the RTL and on the routed netlist, the workload simulation, and
+       ``report.json`` with every figure
+   * - ``reports/by_mode.rst``
+     - Summary of those runs by level and mode: setup at the slow corner, hold at the fast and slow corners, each with
+       its worst path, endpoints, failing endpoints and total negative slack, and power and IR drop under each run's
+       activity
 
 ``CORNER`` is one of the kit's three corners with 5% on-chip variation: ``slow`` at 1.08 V and 125 C, ``typ`` at
 1.2 V and 25 C, and ``fast`` at 1.32 V and -40 C. Each corner's timing model is written in a session with that
@@ -174,7 +179,8 @@ The die leaves reset in mode func. MBIST starts when the host writes 1 to bit 0 
 is accepted only while the controllers are idle and ``CONTROL`` bits 4:0 are all 1, which holds the record, playback,
 channel and codec units in soft reset. Otherwise it is refused with ``MBIST_STATUS`` bit 2 and ``IRQ_STATUS`` bit 7.
 MBIST runs March C- on all ten macros at once. At the end ``MBIST_STATUS`` shows done (bit 1) and one fail bit per macro
-(bits 12:3), and ``IRQ_STATUS`` bit 1 is set. The clean run over all ten macros took 10,249 cycles (bench ``mbist`` in
+(bits 12:3), in the order ``u_map0`` to ``u_map3``, ``u_state0``, ``u_state1``, ``u_pbuf0a``, ``u_pbuf0b``,
+``u_pbuf1a`` and ``u_pbuf1b``, and ``IRQ_STATUS`` bit 1 is set. The clean run over all ten macros took 10,249 cycles (bench ``mbist`` in
 sign-off, RTL of ``e6ee40f``). MBIST overwrites the tables and the page buffers, so every table word reads as
 unformatted until the next format. The registers are described in *Seedeater-SSR interface*, Registers and MBIST.
 
@@ -306,4 +312,11 @@ These items are open.
 - The chip bench's eight runs took 22.7 to 30.7 s inside whole sign-off runs that shared the machine with another
   run, against their budget of 40 s, so their margin depends on the machine's load (run record *ssr_chip
   sign-off*).
+- The partition's Liberty views, by which sign-off times the top, read four boundary paths about 0.40 ns better than
+  flat timing does: the reset into each copy in shift and ``u_ftl2``'s scan input in func. They are bounded by
+  ``set_max_delay -ignore_clock_latency`` and end at registers inside the partition, whose clock latency the views
+  fold into their check arcs. Flat timing gives them 4.4 ns of slack or more. At ``u_ftl1/hold`` the views read
+  69 ps pessimistic in func and shift, from the pin's wire lumped into its capacitance. Every other compared path
+  agrees within 50 ps; mode mbist, the typical corner, hold at the slow corner and setup at the fast one were not
+  compared (run record *ssr_chip boundary timing*).
 - No sign-off mode times the scan capture cycle, with ``test_mode`` high and ``scan_en`` low.
