@@ -111,8 +111,9 @@ def main():
     lines += table(["Level", "Mode", "Check", "Corner", "Worst slack", "Group", "Worst path", "Endpoints",
                     "Failing", "Total"], rows)
     lines += ["Power and static IR drop", "------------------------", "",
-              "Power at the typical corner from the activity of the named bench run; IR drop static, with the "
-              "supplies ideal at the pads. Figures in mW.", ""]
+              "Power at the typical corner alone, from the activity of the named zero-delay bench run, with each "
+              "hardened partition counted by its Liberty view; IR drop static, from that power, with the supplies "
+              "ideal at the pads. All of these are estimates. Power in mW.", ""]
     rows = []
     for run, _, power in summaries:
         if power:
