@@ -97,3 +97,11 @@ release_d410765,ssr_chip,release sign-off,func,0.655,0.000,0.094,,0,3191769,4002
 make_5687da6,ssr_chip,flat timing,func,0.619,0.000,0.107,,,,,,ssr_chip_signoff.rst
 make_5687da6,ssr_chip,flat timing,mbist,0.619,0.000,0.107,,,,,,ssr_chip_signoff.rst
 make_5687da6,ssr_chip,flat timing,shift,0.985,0.000,0.107,,,,,,ssr_chip_signoff.rst
+release_4627b0c,ftl_ctrl,release sign-off,func,0.558,0.000,0.070,,0,60133,3792,59.3,release_1_0.rst
+release_4627b0c,ftl_ctrl,release sign-off,shift,9.558,0.000,0.070,,0,60133,3792,59.3,release_1_0.rst
+release_4627b0c,ssr_chip,release sign-off,func,0.655,0.000,0.094,,0,3191769,40024,55.0,release_1_0.rst
+release_4627b0c,ssr_chip,release sign-off,mbist,0.655,0.000,0.094,,0,3191769,40024,55.0,release_1_0.rst
+release_4627b0c,ssr_chip,release sign-off,shift,0.997,0.000,0.094,,0,3191769,40024,55.0,release_1_0.rst
+release_4627b0c,ssr_chip,flat timing,func,0.619,0.000,0.107,,,,,,release_1_0.rst
+release_4627b0c,ssr_chip,flat timing,mbist,0.619,0.000,0.107,,,,,,release_1_0.rst
+release_4627b0c,ssr_chip,flat timing,shift,0.985,0.000,0.107,,,,,,release_1_0.rst
