@@ -7,9 +7,10 @@ ring, ten SRAM macros, memory BIST, three scan chains and three placed copies of
 package and on a board, and to reuse the partition: the views of both levels, the pads, clocks, resets and modes, the
 IR-drop budget that the levels share and the partition's abstract.
 
-The design is not signed off. The partition passes its whole sign-off and its release run. The top's whole
-sign-off ends open and its release run fails, both on the DQ pads' load alone. Every view described here is therefore a preliminary
-one, and the open items at the end of this manual say what stands between it and a release.
+This manual describes release 1.0, commit ``4627b0c``, which is not signed off. At the release bars the partition
+passes and the die fails on the DQ pads' load alone (run record *Release 1.0*). Every view described here is
+therefore a preliminary one, and the open items at the end of this manual say what stands between it and a signed-off
+release.
 
 Views and corners
 -----------------
@@ -180,8 +181,9 @@ is accepted only while the controllers are idle and ``CONTROL`` bits 4:0 are all
 channel and codec units in soft reset. Otherwise it is refused with ``MBIST_STATUS`` bit 2 and ``IRQ_STATUS`` bit 7.
 MBIST runs March C- on all ten macros at once. At the end ``MBIST_STATUS`` shows done (bit 1) and one fail bit per macro
 (bits 12:3), in the order ``u_map0`` to ``u_map3``, ``u_state0``, ``u_state1``, ``u_pbuf0a``, ``u_pbuf0b``,
-``u_pbuf1a`` and ``u_pbuf1b``, and ``IRQ_STATUS`` bit 1 is set. The clean run over all ten macros took 10,249 cycles (bench ``mbist`` in
-sign-off, RTL of ``e6ee40f``). MBIST overwrites the tables and the page buffers, so every table word reads as
+``u_pbuf1a`` and ``u_pbuf1b``, and ``IRQ_STATUS`` bit 1 is set. The clean run over all ten macros took 10,249 cycles on the RTL and on the routed netlist, and a stuck cell
+planted in ``u_state1`` or ``u_pbuf1a`` set that macro's fail bit alone (release 1.0, run record *ssr_chip MBIST
+simulation*; an estimate, from behavioural SRAM models without delays). MBIST overwrites the tables and the page buffers, so every table word reads as
 unformatted until the next format. The registers are described in *Seedeater-SSR interface*, Registers and MBIST.
 
 Scan shifts with ``test_mode`` at 1 and ``scan_en`` at 1. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``
@@ -208,13 +210,13 @@ budget as below, and each level's sign-off limits hold it to its own share.
    * - ``ssr_chip``
      - 2.5%
      - VDD 0.170%, VSS 0.188%
-     - 0.554% at most
-     - run record *ssr_chip sign-off* and ``signoff/ssr_chip_mbist.toml`` (routed top of ``82ab71e``)
+     - VDD 0.391%, VSS 0.554%
+     - release 1.0 (``4627b0c``), run record *Sign-off reports by level and mode*
    * - ``ftl_ctrl``
      - 0.5%
      - 0.023%
-     - Not run at this level
-     - run record *ftl_ctrl sign-off*
+     - Not run at this level; the top's MBIST run counts each copy by its view
+     - release 1.0 (``4627b0c``), the same record
 
 Every figure is an estimate, since it rests on the partitions' power from their Liberty views and on activity from a
 zero-delay run.
@@ -272,27 +274,32 @@ The figures below come from *Seedeater-SSR*, Status, and name the run and commit
    * - Check
      - Result
      - Run (commit)
-   * - ``ssr_chip`` sign-off
-     - SIGNOFF OPEN, 30 checks passed, electrical open
-     - ``make signoff`` of ``5687da6`` on the clean build of ``221733a``'s layout
-   * - ``ftl_ctrl`` sign-off
-     - SIGNOFF PASS, 28 checks
-     - ``make signoff`` of ``5687da6``
-   * - ``ssr_chip`` at the release bars
-     - FAIL on electrical alone (the DQ load), 30 checks passed
-     - ``signoff run --release`` on ``d410765``, same build
    * - ``ftl_ctrl`` at the release bars
      - SIGNOFF PASS, 28 checks
-     - ``signoff run --release`` on ``d410765``, same build
+     - ``make signoff RELEASE=1`` on a clean checkout of ``4627b0c`` (release 1.0)
+   * - ``ssr_chip`` at the release bars
+     - SIGNOFF FAIL on electrical alone (the DQ load), 30 checks passed
+     - the same run
    * - Setup, slow corner, every mode
-     - top +0.655 ns (func and mbist) and +0.997 ns (shift), ``ftl_ctrl`` +0.558 ns
-     - run record *ssr_chip sign-off* (routed top of ``82ab71e``), run record *ftl_ctrl sign-off* (``30f68c4``)
+     - top +0.655 ns (func and mbist) and +0.997 ns (shift), ``ftl_ctrl`` +0.558 ns (func) and +9.558 ns (shift)
+     - the same run, run record *Sign-off reports by level and mode*
    * - Hold, fast and slow corners, every mode
-     - top +0.094 ns, ``ftl_ctrl`` +0.070 ns
-     - run record *ssr_chip sign-off* (routed top of ``82ab71e``), run record *ftl_ctrl sign-off* (``30f68c4``)
+     - top +0.094 ns fast and +0.308 ns slow, ``ftl_ctrl`` +0.070 ns fast and +0.276 ns slow
+     - the same run and record
+   * - Flat timing, every mode
+     - setup +0.619 ns (+0.985 ns in shift), hold +0.107 ns
+     - the same run
    * - Power, typical corner
      - 72.4 mW on the functional workload, 111.0 mW over the clean MBIST run (estimates)
-     - run record *ssr_chip sign-off* (release of ``d410765``), ``signoff/ssr_chip_mbist.toml``
+     - the same run and record
+   * - Static IR drop
+     - VDD 0.170%, VSS 0.188% on the functional workload; VDD 0.391%, VSS 0.554% over MBIST; ``ftl_ctrl`` 0.023%
+       (estimates)
+     - the same run and record
+   * - MBIST
+     - all ten macros clean in 10,249 cycles on the RTL and the routed netlist, each planted fault reported on its
+       own macro (estimate)
+     - the same run, run record *ssr_chip MBIST simulation*
 
 These items are open.
 
@@ -309,9 +316,10 @@ These items are open.
   this size leaves the extra rules out. The full GDS has no such piece (run record *ssr_chip sign-off*).
 - Mutation testing of the chip leaves survivors, each listed with the reason that it survives in *Testbench of
   ssr_chip*, Mutation testing. The reasons rest on reading the RTL, not on a proof.
-- The chip bench's eight runs took 22.7 to 30.7 s inside whole sign-off runs that shared the machine with another
-  run, against their budget of 40 s, so their margin depends on the machine's load (run record *ssr_chip
-  sign-off*).
+- The chip bench's eight runs took 32.3 s in the release run and 22.7 to 30.7 s in earlier whole sign-off runs,
+  against their budget of 40 s, so their margin depends on the machine's load (run record *Release 1.0*).
+- The MBIST runs are zero-delay simulations with behavioural SRAM models that plant one stuck cell in two of the ten
+  macros, and the bench's cycle figures hold to one cycle (run record *ssr_chip MBIST simulation*).
 - The partition's Liberty views, by which sign-off times the top, read four boundary paths about 0.40 ns better than
   flat timing does: the reset into each copy in shift and ``u_ftl2``'s scan input in func. They are bounded by
   ``set_max_delay -ignore_clock_latency`` and end at registers inside the partition, whose clock latency the views

@@ -1,6 +1,14 @@
 ftl_ctrl sign-off
 =================
 
+Release 1.0
+-----------
+
+``make signoff THREADS=8 RELEASE=1`` on a clean checkout of commit ``4627b0c`` rebuilt the same layout (equal
+database) and judged the partition at the release bars: SIGNOFF PASS, 28 checks, with the figures of section *Release with
+the partition's own bench* below. The record is ``release_1_0.rst``, and the figures by mode are in
+``reports_by_mode.rst``.
+
 The whole sign-off of ``ftl_ctrl`` was run at commit e719bb9 (``signoff run signoff/ftl_ctrl.toml``, eight minutes of
 checks at six cores, 16 minutes in all) on the routed layout and GDS of run ``ftl_ctrl_word_select``
 (``ftl_ctrl_routing.rst``), whose RTL is unchanged since. It ends::

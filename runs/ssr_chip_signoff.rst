@@ -1,6 +1,14 @@
 ssr_chip sign-off
 =================
 
+Release 1.0
+-----------
+
+``make signoff THREADS=8 RELEASE=1`` on a clean checkout of commit ``4627b0c`` rebuilt the same layouts (equal
+databases) and judged the top at the release bars: SIGNOFF FAIL on electrical alone, the DQ load, with 30 checks
+passed and the figures of the next section unchanged, but for the chip bench's 32.3 s. The record is
+``release_1_0.rst``, and the setup, hold, power and IR-drop figures by mode are in ``reports_by_mode.rst``.
+
 Release with the changed limits and the partition's own bench
 -------------------------------------------------------------
 
