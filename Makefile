@@ -138,7 +138,7 @@ check-floorplan-fails: $(FTL)/5_stitch.odb
 CHIP = build/ssr_chip
 CHIP_SOURCES ?= $(call design_files,ssr_chip)
 # the views' constraints serve the hand-off views alone
-CHIP_SDC = $(filter-out %/views.sdc,$(wildcard constraints/ssr_chip/*.sdc))
+CHIP_SDC = $(filter-out %/views.sdc %/capture.sdc,$(wildcard constraints/ssr_chip/*.sdc))
 SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 $(CHIP)/synth/sources.txt: SOURCES = $(CHIP_SOURCES)
 
@@ -326,6 +326,26 @@ flat-timing-fails: $(FLAT_SPEF) scripts/flat_timing.tcl scripts/timing_setup.tcl
 	mkdir -p $(FLAT) && rm -f $(FLAT)/figures_bad.txt
 	! $(call flat_timing,func,slow,$(FLAT)/figures_bad.txt,tests/cases/flat_timing_bad.tcl,$(FLAT)/bad.log) > /dev/null
 	grep "flat timing failed: setup slack .* is negative at u_ftl1/" $(FLAT)/bad.log
+
+# Flat timing of the scan capture cycle, which none of the sign-off modes covers: test_mode high, scan_en low
+# and clk at the shift period (constraints/ssr_chip/capture.sdc), at the slow and fast corners. The case takes
+# u_ftl1's early cell delays nearly to nothing, and hold must then fail.
+.PHONY: capture-timing capture-timing-fails
+capture-timing: $(FLAT_SPEF) scripts/flat_timing.tcl scripts/timing_setup.tcl $(CHIP_SDC) constraints/ssr_chip/capture.sdc
+	mkdir -p $(FLAT) && rm -f $(FLAT)/capture_figures.txt
+	status=0; \
+	for corner in slow fast; do \
+	  log=$(FLAT)/capture_$$corner.log; \
+	  $(call flat_timing,capture,$$corner,$(FLAT)/capture_figures.txt,,$$log) > /dev/null || { status=1; grep "flat timing failed" $$log; }; \
+	done; \
+	cat $(FLAT)/capture_figures.txt; \
+	test $$status -eq 0 && test `wc -l < $(FLAT)/capture_figures.txt` -eq 2
+
+capture-timing-fails: $(FLAT_SPEF) scripts/flat_timing.tcl scripts/timing_setup.tcl constraints/ssr_chip/capture.sdc \
+  tests/cases/capture_timing_bad.tcl
+	mkdir -p $(FLAT) && rm -f $(FLAT)/capture_figures_bad.txt
+	! $(call flat_timing,capture,fast,$(FLAT)/capture_figures_bad.txt,tests/cases/capture_timing_bad.tcl,$(FLAT)/capture_bad.log) > /dev/null
+	grep "flat timing failed: hold slack .* is negative at" $(FLAT)/capture_bad.log
 
 # Boundary timing holds every pin of the partition's copies, timed through the partition's Liberty views as
 # sign-off times the top, against the same pin in flat timing. Setup is compared at the slow corner and
@@ -640,7 +660,8 @@ check-lookup-fails: $(CHIP)/final.odb scripts/check_lookup.py tests/cases/lookup
 own_checks = flat-timing flat-timing-fails scan-shift-routed scan-shift-routed-fails xprop-routed xprop-routed-fails \
   check-lookup check-lookup-fails chip-clock-check-routed check-clock-tree-fails chip-floorplan-check \
   check-floorplan-fails check-pad-order check-pad-order-fails check-redundancy check-redundancy-fails \
-  bench-four-state bench-four-state-fails chip-utilization handoff-fails mbist-kit-sram mbist-kit-sram-fails
+  bench-four-state bench-four-state-fails chip-utilization handoff-fails mbist-kit-sram mbist-kit-sram-fails \
+  capture-timing capture-timing-fails
 # RELEASE=1 judges both levels at the release bars, where an open item fails.
 release_flag = $(if $(RELEASE),--release)
 .PHONY: signoff own-checks
