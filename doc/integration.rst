@@ -190,8 +190,9 @@ Scan shifts with ``test_mode`` at 1 and ``scan_en`` at 1. Chain N runs from ``sc
 through ``u_ftlN`` and a third of the top's flops, and the chains hold 2,303, 2,303 and 2,302 flops
 (``make scan-shift-routed`` on the routed top of ``82ab71e``). While ``test_mode`` is 1 every flash chip enable is
 high, every ``WP#`` is low, the DQ drivers are off and the DQ inputs are held off the read capture registers, so
-shifting sends nothing to a fitted flash stack. The ``scan_out`` pads are low while ``test_mode`` is 0. No constraint
-set covers the capture cycle, with ``test_mode`` at 1 and ``scan_en`` at 0.
+shifting sends nothing to a fitted flash stack. The ``scan_out`` pads are low while ``test_mode`` is 0. Capture runs
+with ``test_mode`` at 1 and ``scan_en`` at 0; no sign-off constraint set covers it, and ``constraints/ssr_chip/capture.sdc``
+times it flat at the shift period.
 
 IR-drop budget
 --------------
@@ -327,4 +328,6 @@ These items are open.
   69 ps pessimistic in func and shift, from the pin's wire lumped into its capacitance. Every other compared path
   agrees within 50 ps; mode mbist, the typical corner, hold at the slow corner and setup at the fast one were not
   compared (run record *ssr_chip boundary timing*).
-- No sign-off mode times the scan capture cycle, with ``test_mode`` high and ``scan_en`` low.
+- No sign-off mode times the scan capture cycle, with ``test_mode`` high and ``scan_en`` low. Flat timing of it at
+  the shift period of 40 ns meets setup by 0.985 ns and hold by 0.107 ns; capture at speed is not timed (run record
+  *ssr_chip scan capture timing*).

@@ -105,3 +105,4 @@ release_4627b0c,ssr_chip,release sign-off,shift,0.997,0.000,0.094,,0,3191769,400
 release_4627b0c,ssr_chip,flat timing,func,0.619,0.000,0.107,,,,,,release_1_0.rst
 release_4627b0c,ssr_chip,flat timing,mbist,0.619,0.000,0.107,,,,,,release_1_0.rst
 release_4627b0c,ssr_chip,flat timing,shift,0.985,0.000,0.107,,,,,,release_1_0.rst
+capture_9ef873d,ssr_chip,flat timing,capture,0.985,0.000,0.107,,,,,,ssr_chip_capture_timing.rst
