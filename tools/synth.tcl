@@ -33,6 +33,10 @@ link_design $top
 # pads stay even where the core reads nothing yet, as for the scan inputs before stitching
 set pads [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_IOPad*" *]
 if {[llength $pads]} { set_dont_touch $pads }
+
+# the metal revision's tie cells stay one a bit, as the RTL instantiates them
+set ties [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_tie*" *]
+if {[llength $ties]} { set_dont_touch $ties }
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages
