@@ -16,6 +16,7 @@
     "rtl/gf13_square.sv",
     "rtl/mbist_collar.sv",
     "rtl/mbist_ctrl.sv",
+    "rtl/metal_tie.sv",
     "rtl/nand_seq.sv",
     "rtl/pb_port.sv",
     "rtl/pbuf_ctrl.sv",

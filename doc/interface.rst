@@ -252,7 +252,7 @@ Unlisted addresses read zero and ignore writes. RW1C bits are cleared by writing
    * - 0x00
      - ``ID``
      - RO
-     - 0x5353_5201
+     - [31:8] device code 0x53_5352, [7:4] base revision, [3:0] metal revision (see below)
    * - 0x01
      - ``CONTROL``
      - RW
@@ -365,6 +365,26 @@ Unlisted addresses read zero and ignore writes. RW1C bits are cleared by writing
      - [0] overrun seen (a write clears it), [1] record open
 
 ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. It is an asynchronous level.
+
+The base revision changes with every release that changes the base layers. Each bit of the metal revision is the
+output of its own tie cell, with a tie of the other value placed beside it, so a release on the metal and via layers
+alone changes it without a new base layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - Base revision
+     - Metal revision
+   * - 1.0
+     - 0x5353_5201
+     - none, [7:0] is one revision number (1)
+     - none
+   * - 1.1
+     - 0x5353_5210
+     - 1
+     - 0
 
 Host commands
 -------------
@@ -543,4 +563,5 @@ Test mode
 
 While ``test_mode`` is 1, every clock domain runs on ``clk``, the resets follow ``rst_n`` directly, every ``nandN_ce_n``
 is high, every ``nandN_wp_n`` is low and the flash data drivers are off, so scan shifting sends nothing to a fitted flash
-stack. The flash data inputs are ignored. ``scan_en`` selects shift. ``scan_out`` is low while ``test_mode`` is 0.
+stack. The flash data inputs are ignored. ``scan_en`` selects shift. ``rst_n`` must stay high while the chains shift,
+since a low ``rst_n`` clears every flop, and the shift timing assumes it. ``scan_out`` is low while ``test_mode`` is 0.

@@ -96,7 +96,10 @@ module regs (
   localparam logic [6:0] ADDR_MBIST_STATUS    = 7'h29;
   localparam logic [6:0] ADDR_RECORD_STATUS   = 7'h2A;
 
-  localparam logic [31:0] CHIP_ID = 32'h5353_5201;
+  // ID: device code, base-layer revision, metal revision
+  localparam logic [23:0] DEVICE_CODE = 24'h53_5352;
+  localparam logic [3:0] BASE_REVISION = 4'h1;
+  localparam logic [3:0] METAL_REVISION = 4'h0;
   localparam logic [31:0] TIMEOUT_RESET = 32'h0020_0000;
   localparam int IRQ_BITS = 10;
 
@@ -464,10 +467,21 @@ module regs (
     end
   end
 
+  // metal revision, one tie cell a bit
+  logic [3:0] metal_revision;
+
+  for (genvar k = 0; k < 4; k++) begin : g_metal_revision
+    metal_tie #(
+      .VALUE (METAL_REVISION[k])
+    ) u_tie (
+      .y (metal_revision[k])
+    );
+  end
+
   // read mux
   always_comb begin
     case (reg_addr)
-      ADDR_ID:              reg_rdata = CHIP_ID;
+      ADDR_ID:              reg_rdata = {DEVICE_CODE, BASE_REVISION, metal_revision};
       ADDR_CONTROL:         reg_rdata = {27'd0, control};
       ADDR_STATUS:          reg_rdata = {ftl_pages_done, 8'd0, ftl_result, table_busy, mbist_busy, ftl_idle, ftl_busy};
       ADDR_IRQ_STATUS:      reg_rdata = {22'd0, irq_status};

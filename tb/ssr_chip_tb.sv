@@ -31,7 +31,10 @@ module ssr_chip_tb;
   localparam logic [6:0] MBIST_STATUS    = 7'h29;
   localparam logic [6:0] RECORD_STATUS   = 7'h2a;
 
-  localparam logic [31:0] CHIP_ID = 32'h5353_5201;
+  localparam logic [23:0] DEVICE_CODE    = 24'h53_5352;
+  localparam logic [3:0]  BASE_REVISION  = 4'h1;
+  localparam logic [3:0]  METAL_REVISION = 4'h0;
+  localparam logic [31:0] CHIP_ID        = {DEVICE_CODE, BASE_REVISION, METAL_REVISION};
 
   // commands and results
   localparam int RECORD   = 1;
@@ -699,7 +702,10 @@ module ssr_chip_tb;
     chip_reset(20);
     repeat (5) @(posedge clk);
     reg_read(ID, data);
-    check(data == CHIP_ID, $sformatf("ID reads %08h", data));
+    check(data[31:8] == DEVICE_CODE, $sformatf("ID reads %08h: device code", data));
+    check(data[7:4] == BASE_REVISION, $sformatf("ID reads %08h: base revision %0d", data, data[7:4]));
+    check(data[3:0] == METAL_REVISION, $sformatf("ID reads %08h: metal revision %0d", data, data[3:0]));
+    $display("ID %08h: base revision %0d, metal revision %0d", data, data[7:4], data[3:0]);
     reg_write(IRQ_ENABLE, 32'(1) << IRQ_DONE);
   endtask
 
