@@ -42,8 +42,11 @@ $(FTL)/4_place.odb: $(FTL)/3_grid.odb flow/global_place.tcl
 $(FTL)/5_stitch.odb: $(FTL)/4_place.odb flow/scan_stitch.tcl
 	$(ftl_env) SDC=constraints/ftl_ctrl/layout.sdc FROM=4_place $(call route,flow/scan_stitch.tcl,$(FTL)/5_stitch.log)
 
-$(FTL)/6_detail.odb: $(FTL)/5_stitch.odb flow/detail_place.tcl
-	$(ftl_env) SDC=constraints/ftl_ctrl/layout.sdc FROM=5_stitch $(call route,flow/detail_place.tcl,$(FTL)/6_detail.log)
+$(FTL)/5_spares.odb: $(FTL)/5_stitch.odb flow/spare_cells.tcl
+	$(ftl_env) SDC=constraints/ftl_ctrl/layout.sdc FROM=5_stitch $(call route,flow/spare_cells.tcl,$(FTL)/5_spares.log)
+
+$(FTL)/6_detail.odb: $(FTL)/5_spares.odb flow/detail_place.tcl
+	$(ftl_env) SDC=constraints/ftl_ctrl/layout.sdc FROM=5_spares $(call route,flow/detail_place.tcl,$(FTL)/6_detail.log)
 
 $(FTL)/7_clock_tree.odb: $(FTL)/6_detail.odb flow/ftl_ctrl_clock_tree.tcl
 	$(ftl_env) SDC=constraints/ftl_ctrl/layout.sdc FROM=6_detail $(call route,flow/ftl_ctrl_clock_tree.tcl,$(FTL)/7_clock_tree.log)
@@ -168,8 +171,11 @@ $(CHIP)/4_place.odb: $(CHIP)/3_grid.odb flow/global_place.tcl
 $(CHIP)/5_stitch.odb: $(CHIP)/4_place.odb flow/scan_stitch.tcl
 	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=4_place $(call route,flow/scan_stitch.tcl,$(CHIP)/5_stitch.log)
 
-$(CHIP)/6_detail.odb: $(CHIP)/5_stitch.odb flow/detail_place.tcl
-	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=5_stitch $(call route,flow/detail_place.tcl,$(CHIP)/6_detail.log)
+$(CHIP)/5_spares.odb: $(CHIP)/5_stitch.odb flow/spare_cells.tcl
+	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=5_stitch $(call route,flow/spare_cells.tcl,$(CHIP)/5_spares.log)
+
+$(CHIP)/6_detail.odb: $(CHIP)/5_spares.odb flow/detail_place.tcl
+	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=5_spares $(call route,flow/detail_place.tcl,$(CHIP)/6_detail.log)
 
 CHIP_LEFS = $(FTL_LEFS) $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
   $(foreach sram,$(SRAMS),$(PLATFORM_LEF)/$(sram).lef) $(FTL)/views/ftl_ctrl.lef
@@ -188,6 +194,14 @@ chip-utilization: $(CHIP)/1_floorplan.odb $(CHIP)/6_detail.odb $(CHIP)/final.odb
 	    || exit 1; \
 	done > $(CHIP)/utilization.txt
 	cat $(CHIP)/utilization.txt
+
+# spare cells of both routed levels: kinds, clusters and the farthest cell from its nearest cluster
+.PHONY: spare-report
+spare-report: $(FTL)/final.odb $(CHIP)/final.odb scripts/spare_report.tcl
+	for level in $(FTL) $(CHIP); do \
+	  DB=$$level/final.odb SYNTH=$$level/synth/synth.v $(call route,scripts/spare_report.tcl,$$level/spare_report.log); \
+	  grep "^spare" $$level/spare_report.log; \
+	done
 
 # clock trees, against the partition's views
 FTL_VIEW_LIBS = $(foreach corner,slow typ fast,$(FTL)/views/ftl_ctrl_$(corner).lib)

@@ -1213,6 +1213,82 @@ its pins that expands a narrow bus into the BIST port and compares the wrapper's
 skip the upper half of each element. Each collar keeps ``A_MEN`` and ``A_BIST_MEN`` low in the cycle before and after
 ``A_BIST_EN`` changes, as the macro's datasheet requires. The run takes about 10 x 1,024 cycles plus a few per element.
 
+Spare cells and revision
+------------------------
+
+Each level carries its own spare cells, so that a later fix can be made on the metal and via layers alone, and a fix to
+``ftl_ctrl`` stays the same in all three copies. The spares are placed after the first global placement and the scan
+stitch, in clusters of 14 cells. About 2% of each level's standard cells are spares: ``ftl_ctrl`` has 2,838 logic cells
+at that point and takes 4 clusters (56 spares), and the top has 29,407 and takes 42 clusters (588 spares).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - Use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - the gates most fixes need, and with an inverter any two-input function
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 1 each
+     - a polarity fix, and a stronger drive for a long or loaded net
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1 each
+     - a delay for a hold fix, and a repeater
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a term added to an enable or a condition in one cell
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select between the old and a new source, or a load enable
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a parity or compare bit, or a programmable inversion
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a register of the kind the design uses, with asynchronous reset
+
+Every spare input is tied low through a tie cell of its own, and every output is left open. The combinational spares and
+all ties are marked dont_touch, so repair, resizing and removal leave them. The flip-flops are not, because the clock
+tree builder stops at a dont_touch sink. Their clock pin is on the net that clocks most flops (``clk`` at both levels),
+so a flop taken into use needs no new branch of the tree, and their reset is tied low like their other inputs, which
+keeps them cleared. Spare flip-flops are not on the scan chains. A flop on a chain would drive the next flop's scan
+input, where a spare's output must stay open, and a fix that takes one into use can join it to a chain on metal. The
+chains keep 2,303, 2,303 and 2,302 flops.
+
+Clusters are sited farthest-first among the logic cells: the first goes to the cell nearest the centre of the logic,
+and each next one to the logic cell farthest from every cluster so far. At the spare stage that bounds the distance from
+any logic cell to its nearest cluster at 262.6 um in ``ftl_ctrl`` and 364.7 um at the top (Manhattan). On the routed
+layouts, where legalization has moved cells and the back end has added buffers, the farthest cell of synthesis lies
+264.6 um and 383.7 um from its nearest cluster, and the farthest cell of all is a buffer that repair placed on a long
+wire in a channel of row A, 661.1 um from its nearest cluster (277.4 um in ``ftl_ctrl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Distance to the nearest cluster
+     - Added delay one way
+     - There and back
+   * - 277 um (``ftl_ctrl``, any cell)
+     - 0.47 ns
+     - 0.86 ns
+   * - 384 um (top, cell of synthesis)
+     - 0.63 ns
+     - 1.00 ns
+   * - 661 um (top, any cell)
+     - 1.00 ns
+     - 1.85 ns
+
+The delays are estimates at the slow corner for a wire of the platform's average signal-layer resistance and
+capacitance (2.07 Ohm and 0.173 fF a micron), lumped, behind a drive-1 NAND into a drive-1 buffer and without a repeater.
+The worst case there and back costs 18.5% of the 10 ns period, or 1.37 ns with the cluster's ``sg13g2_buf_4`` driving
+the way back.
+
+``ID[3:0]``, the metal revision, is four tie cells, one a bit, each behind the wrapper ``metal_tie`` that the RTL sets
+to 0 or 1. Synthesis keeps them, and the spare stage places a tie of the other value beside each one. A new metal
+revision moves a bit's net from one tie to the other, which changes only metal and vias.
+
 Pads
 ----
 

@@ -118,7 +118,9 @@ proc reset_pins {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match sg13g2_buf_* $master]} {
-        lappend front [[$inst findITerm X] getNet]
+        # a spare buffer's output is open
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} { lappend front $out }
       } elseif {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
         incr count
       }
