@@ -226,10 +226,18 @@ $(CHIP)/spef_9_route/%.spef: $(CHIP)/9_route.odb flow/extract.tcl
 	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=9_route CORNERS=$* $(call route,flow/extract.tcl,$(CHIP)/spef_9_route_$*.log)
 
 $(CHIP)/9_eco.odb: $(CHIP)/spef_9_route/slow.spef $(CHIP)/spef_9_route/fast.spef flow/ssr_chip_eco.tcl
-	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=9_route $(call route,flow/ssr_chip_eco.tcl,$(CHIP)/9_eco.log)
+	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=9_route TO=9_eco $(call route,flow/ssr_chip_eco.tcl,$(CHIP)/9_eco.log)
 
-$(CHIP)/final.odb: $(CHIP)/9_eco.odb flow/ssr_chip_finish.tcl
-	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=9_eco $(call route,flow/ssr_chip_finish.tcl,$(CHIP)/10_finish.log)
+# A second round takes what the first round's new wires left over the limits (one net, with one buffer and
+# one hold buffer, in the build with spares).
+$(CHIP)/spef_9_eco/%.spef: $(CHIP)/9_eco.odb flow/extract.tcl
+	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=9_eco CORNERS=$* $(call route,flow/extract.tcl,$(CHIP)/spef_9_eco_$*.log)
+
+$(CHIP)/9_eco_2.odb: $(CHIP)/spef_9_eco/slow.spef $(CHIP)/spef_9_eco/fast.spef flow/ssr_chip_eco.tcl
+	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=9_eco TO=9_eco_2 $(call route,flow/ssr_chip_eco.tcl,$(CHIP)/9_eco_2.log)
+
+$(CHIP)/final.odb: $(CHIP)/9_eco_2.odb flow/ssr_chip_finish.tcl
+	$(chip_env) SDC=constraints/ssr_chip/func.sdc FROM=9_eco_2 $(call route,flow/ssr_chip_finish.tcl,$(CHIP)/10_finish.log)
 
 # The die's GDS: the routed DEF with the kit's cells, pads and SRAMs and the partition's GDS, then the seal
 # ring and fill tiles. The kit's own metal fill ran over 40 minutes on this die without ending.
@@ -450,8 +458,8 @@ chip-check: $(CHIP)/5_stitch.odb flow/check_design.tcl
 runs/ssr_chip_placed.png: $(CHIP)/6_detail.odb scripts/layout_image.py
 	$(call layout_image,$(CHIP)/6_detail.def,$(CHIP_LEFS),$@,1200,710) > /dev/null 2>&1
 # the routed top before its filler cells, which would cover the rows
-runs/ssr_chip_routed.png: $(CHIP)/9_eco.odb scripts/layout_image.py
-	$(call layout_image,$(CHIP)/9_eco.def,$(CHIP_LEFS),$@,1200,710) > /dev/null 2>&1
+runs/ssr_chip_routed.png: $(CHIP)/9_eco_2.odb scripts/layout_image.py
+	$(call layout_image,$(CHIP)/9_eco_2.def,$(CHIP_LEFS),$@,1200,710) > /dev/null 2>&1
 
 # scan shift and four-state reset simulations
 # The layout may rewrite its netlists at any time, so the simulations run on copies in build/scan.

@@ -46,4 +46,21 @@ if {$::env(FROM) eq ""} {
 with_output_to_variable sdc_messages { read_sdc $::env(SDC) }
 puts -nonewline $sdc_messages
 source $platform/setRC.tcl
+
+# via resistance
+# The platform's RC settings give each via a tenth of its cut resistance, for the estimates and in the
+# database, where extraction reads it. The technology LEF's own values are set back, as sign-off extracts
+# with them: one long net with many vias read 1.7 kOhm here against sign-off's 4.0 kOhm, and failed its
+# slew limit there alone.
+set layer ""
+set file [open $platform/lef/sg13g2_tech.lef]
+foreach line [split [read $file] \n] {
+  if {[regexp {^LAYER (\S+)} $line -> name]} { set layer $name; set cut 0 }
+  if {$layer ne "" && [regexp {^\s+TYPE\s+CUT\s*;} $line]} { set cut 1 }
+  if {$layer ne "" && $cut && [regexp {^\s+RESISTANCE\s+([0-9.Ee+-]+)\s*;} $line -> ohms]} {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+  if {[regexp {^END } $line]} { set layer "" }
+}
+close $file
 if {$::env(FROM) ne ""} { set_routing_layers -signal $::env(SIGNAL_LAYERS) }

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # Extraction in this session would drop the router's patches, so the parasitics come from a session of
 # their own on the same database.
 foreach corner $corners {
-  read_spef -corner $corner $::env(BUILD)/spef_9_route/$corner.spef
+  read_spef -corner $corner $::env(BUILD)/spef_$::env(FROM)/$corner.spef
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max -digits 3
@@ -45,9 +45,9 @@ global_route -end_incremental
 check_placement -verbose
 
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
-  -output_drc $::env(BUILD)/9_eco_drc.rpt -verbose 1
+  -output_drc $::env(BUILD)/$::env(TO)_drc.rpt -verbose 1
 check_antennas
 check_wiring
 
-write_db $::env(BUILD)/9_eco.odb
-write_def $::env(BUILD)/9_eco.def
+write_db $::env(BUILD)/$::env(TO).odb
+write_def $::env(BUILD)/$::env(TO).def
