@@ -683,7 +683,7 @@ own_checks = flat-timing flat-timing-fails scan-shift-routed scan-shift-routed-f
   check-lookup check-lookup-fails chip-clock-check-routed check-clock-tree-fails chip-floorplan-check \
   check-floorplan-fails check-pad-order check-pad-order-fails check-redundancy check-redundancy-fails \
   bench-four-state bench-four-state-fails chip-utilization handoff-fails mbist-kit-sram mbist-kit-sram-fails \
-  capture-timing capture-timing-fails
+  capture-timing capture-timing-fails boundary-timing boundary-timing-fails
 # RELEASE=1 judges both levels at the release bars, where an open item fails.
 release_flag = $(if $(RELEASE),--release)
 .PHONY: signoff own-checks

@@ -140,15 +140,15 @@ set report [open $::env(BUILD)/scan_chains.txt w]
 set chains_done {}
 foreach chain $chains piece $pieces {
   lassign $chain scan_in scan_out segment
-  # Flops on an inverted clock go first, so that no chain ends on a half-cycle path into its scan output.
+  # The partition's segment opens the chain, straight from the scan input pad, so that no copy's scan input
+  # is a crossing from another clock. Flops on an inverted clock follow, so that no chain ends on a
+  # half-cycle path into its scan output.
   set order {}
+  if {$segment ne ""} { lappend order [list $segment] }
   set roots [lsort -unique [lmap unit $piece { clock_root [lindex $unit 0] }]]
   set inverted [lmap root $roots { expr {[inverted_clock $root] ? $root : [continue]} }]
   foreach root [concat $inverted [lmap root $roots { expr {$root in $inverted ? [continue] : $root} }]] {
     set group [concat {*}[lmap unit $piece { expr {[clock_root [lindex $unit 0]] eq $root ? $unit : [continue]} }]]
-    if {$segment ne "" && $root eq [[[[$block findInst $segment] findITerm clk] getNet] getName]} {
-      set group [linsert $group 0 $segment]
-    }
     lappend order $group
   }
 
