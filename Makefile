@@ -751,3 +751,45 @@ handoff-fails: scripts/handoff.py
 # the excerpt of the sign-off runs by level and mode that runs/ keeps
 mode-reports: scripts/mode_reports.py
 	python3 scripts/mode_reports.py --out runs/reports_by_mode.rst --commit build/signoff/commit $(signoff_runs)
+
+# metal-only ECO on the routed top
+# The change in eco/ is a patch to a copy of the RTL and bench, resynthesized as the netlist that the
+# changed layout must equal, and a netlist edit that the ECO stage maps onto cells already placed. The ECO
+# has a build folder and a sign-off configuration of its own, and is not part of make signoff.
+ECO ?= metal_revision_1
+ECO_BUILD = build/eco
+ECO_CHIP = $(ECO_BUILD)/ssr_chip
+ECO_SOURCES = $(addprefix $(ECO_BUILD)/src/,$(CHIP_SOURCES))
+$(ECO_CHIP)/synth/sources.txt: SOURCES = $(ECO_SOURCES)
+
+$(ECO_BUILD)/src/patched: eco/$(ECO).patch $(CHIP_SOURCES) $(wildcard tb/*) designs/ssr_chip.json scripts/eco_design.py
+	rm -rf $(ECO_BUILD)/src && mkdir -p $(ECO_BUILD)/src
+	cp -r rtl tb $(ECO_BUILD)/src/
+	patch -p1 -d $(ECO_BUILD)/src < eco/$(ECO).patch
+	python3 scripts/eco_design.py designs/ssr_chip.json $(ECO_BUILD)/src $(ECO_BUILD)/ssr_chip.json
+	echo $(ECO) > $@
+
+$(ECO_CHIP)/synth/synth.v: $(ECO_BUILD)/src/patched $(CHIP_SDC) tools/synth.tcl $(ECO_CHIP)/synth/sources.txt
+	$(call synthesize,ssr_chip,$(ECO_CHIP)/synth,constraints/ssr_chip/func.sdc,$(ECO_SOURCES),$(SRAMS),ftl_ctrl)
+
+$(ECO_CHIP)/final.odb: $(CHIP)/final.odb eco/$(ECO).tcl flow/eco_metal.tcl
+	mkdir -p $(ECO_CHIP)
+	cp $(CHIP)/final.odb $(ECO_CHIP)/start.odb
+	ln -sfn $(abspath $(FTL)) $(ECO_BUILD)/ftl_ctrl
+	$(chip_env) BUILD=$(ECO_CHIP) SDC=constraints/ssr_chip/func.sdc FROM=start CHANGE=eco/$(ECO).tcl \
+	  $(call route,flow/eco_metal.tcl,$(ECO_CHIP)/eco.log)
+	grep "^change:" $(ECO_CHIP)/eco.log
+
+eco_die = $$(awk '/^DIEAREA/ {print $$$(1) / 1000}' $(ECO_CHIP)/final.def)
+$(ECO_CHIP)/final.gds: $(ECO_CHIP)/final.odb $(FTL)/final.gds scripts/def_to_gds.py scripts/fill_tiles.py
+	$(call stream,$(ECO_CHIP)/final.def,$(abspath $(CHIP_LEFS)),$(CHIP_GDS),ssr_chip,$(ECO_CHIP)/streamed.gds,$(ECO_CHIP)/stream.log)
+	$(call seal_ring,$(call eco_die,7),$(call eco_die,8),$(ECO_CHIP)/streamed.gds,$(ECO_CHIP)/sealed.gds,$(ECO_CHIP)/seal_ring.log)
+	$(call tile_fill,$(ECO_CHIP)/sealed.gds,$@,$(ECO_CHIP)/fill.log)
+
+.PHONY: eco eco-signoff
+eco: $(ECO_CHIP)/synth/synth.v $(ECO_CHIP)/final.gds
+
+# the checks that a metal-only change must pass, on the changed layout against the routed top
+eco_checks = frozen,design,bench,gatesim,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+eco-signoff: eco
+	signoff run signoff/ssr_chip_eco.toml --only $(eco_checks) --out build/signoff/ssr_chip_eco -j $(THREADS)

@@ -1,8 +1,5 @@
 # what the top's configurations share: the kit, its macros, modes, crossings, scan and corners
 include = "signoff/ssr_chip.limits.toml"
-# a die of about 9.7 mm2, whose decks run for hours
-patience = 4
-
 # the kit's cells with its pad ring and bond pads
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",

@@ -1,5 +1,7 @@
 include = "signoff/ssr_chip.common.toml"
 design = "designs/ssr_chip.json"
+# a die of about 9.7 mm2, whose decks run for hours
+patience = 4
 
 [files]
 synth = "build/ssr_chip/synth/synth.v"

@@ -1,0 +1,18 @@
+# The metal-only ECO that make eco builds from eco/: the changed top, judged against the routed top that
+# it starts from, with the top's own limits, modes and corners.
+include = "signoff/ssr_chip.common.toml"
+design = "build/eco/ssr_chip.json"
+patience = 16
+
+[files]
+synth = "build/eco/ssr_chip/synth/synth.v"
+def = "build/eco/ssr_chip/final.def"
+gds = "build/eco/ssr_chip/final.gds"
+
+[frozen]
+start = "build/ssr_chip/final.def"
+# base_layers holds every cell in its place, so only metal and vias may change; the supply-only top layer too
+# stays as it was
+keep = ["placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia2", "TopMetal2"]
+reason = "a change after tape-out is made on the metal and via layers alone, with spare and tie cells already placed"
