@@ -107,21 +107,8 @@ foreach site $sites {
 }
 
 # metal-programmable ties
-# Each tie of a metal_tie wrapper gets a tie of the other kind beside it, with its output open. A change of
-# value moves the bit's net from one to the other on the metal and via layers alone.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match *.u_tie.g_*.u_cell $name]} continue
-  set other [expr {[[$inst getMaster] getName] eq "sg13g2_tielo" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-  set opposite [odb::dbInst_create $block [$db findMaster $other] ${name}_opposite]
-  $opposite setLocation {*}[$inst getLocation]
-  $opposite setPlacementStatus PLACED
-  $opposite setDoNotTouch 1
-  $inst setDoNotTouch 1
-  set net [[lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] { $iterm isOutputSignal }] 1]] getNet]
-  $net setDoNotTouch 1
-  puts "metal tie $name ([[$inst getMaster] getName]) with $other beside it"
-}
+source flow/metal_ties.tcl
+opposite_ties $block 1
 
 # supplies of the added cells
 global_connect

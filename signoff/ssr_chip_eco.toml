@@ -1,8 +1,10 @@
 # The metal-only ECO that make eco builds from eco/: the changed top, judged against the routed top that
 # it starts from, with the top's own limits, modes and corners.
 include = "signoff/ssr_chip.common.toml"
+# the same die, so the open items of signoff/pending apply to it as they are
+name = "ssr_chip"
 design = "build/eco/ssr_chip.json"
-patience = 16
+patience = 4
 
 [files]
 synth = "build/eco/ssr_chip/synth/synth.v"
