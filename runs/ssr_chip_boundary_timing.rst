@@ -97,3 +97,33 @@ What was not compared
 The check fails on this build, on the four optimistic paths above. ``make boundary-timing-fails`` sets the late
 derate of ``u_ftl1``'s view to 0.8 in place of 1.05, and the check fails there on 209 pins of ``u_ftl1`` in func at
 the slow corner.
+
+Release 1.1
+-----------
+
+The four optimistic paths are removed at their source. In shift, ``rst_n`` is now held high by case analysis, as the
+tester holds it while the chains shift (a low ``rst_n`` would clear them), so no reset path reaches a partition pin
+there. The reset's test-mode paths are timed in the capture cycle instead (``make capture-timing``). The scan stitch
+now opens each chain with its partition's segment, straight from the scan input pad, so ``u_ftl2/scan_in`` is no
+longer launched by a lockup latch on ``spi_sck``, and it has no crossing bound in func. The two crossing entries that
+named these paths are gone from the sign-off configuration, and ``crossings`` passes without them.
+
+The views also changed with the flow's via resistance, which now takes the technology LEF's cut resistance (20 Ohm for
+Via1 to Via4) in place of a tenth of it, in the partition's extraction as in the top's.
+
+``make boundary-timing`` on the layouts of release 1.1's working tree (both levels rebuilt from commit ``f0bdfc7``)
+passes, and it now runs among the own checks of ``make signoff``. ``make boundary-timing-fails`` still fails on its bad
+view, as it must.
+
+======  =====  ========  =======  ======  =======  =====  =====  ======  ======  ==========
+Mode    Check  Compared  Untimed  Clock   Views    Under  10 to  25 to   Over    Median
+                                          ahead    10     25     50      50
+======  =====  ========  =======  ======  =======  =====  =====  ======  ======  ==========
+func    setup  1,068     36       3       319      890    171    7       0       -7
+shift   setup  1,065     39       3       317      891    167    7       0       -7
+func    hold   1,068     36       3       642      1,060  8      0       0       +4
+shift   hold   1,065     39       3       642      1,057  8      0       0       +4
+======  =====  ========  =======  ======  =======  =====  =====  ======  ======  ==========
+
+Every compared pin agrees within 50 ps. ``u_ftl1/hold``, 69 ps pessimistic in release 1.0, is now within 50 ps. Mode
+mbist, the typical corner, hold at the slow corner and setup at the fast one are still not compared.
