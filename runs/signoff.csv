@@ -1,5 +1,5 @@
 name,figure,value
-ftl_ctrl,cell_area_um2,60132.8
+ftl_ctrl,cell_area_um2,61480.9
 ftl_ctrl,core_area_um2,101483
 ftl_ctrl,die_area_um2,106251
 ftl_ctrl,excepted_endpoints,0
@@ -15,17 +15,17 @@ ssr_chip,bench_mbist_cycles,10249
 ssr_chip,bench_mbist_end_ns,124635
 ssr_chip,bench_mbist_start_ns,22335
 ssr_chip,bench_page_clear_cycles,4403
-ssr_chip,cell_area_um2,688929
+ssr_chip,cell_area_um2,714306
 ssr_chip,core_area_um2,5.79911e+06
 ssr_chip,die_area_um2,9.72987e+06
-ssr_chip,excepted_endpoints,5700
-ssr_chip,exceptions,20
-ssr_chip,hold_slack_ns,0.093926
+ssr_chip,excepted_endpoints,878
+ssr_chip,exceptions,21
+ssr_chip,hold_slack_ns,0.118083
 ssr_chip,max_delays_ns,10
 ssr_chip,multicycles,3
 ssr_chip,period_ns,10
-ssr_chip,power_mw,72.4119
-ssr_chip,setup_slack_ns,0.655366
-ssr_chip,synth_cells,29471
-ssr_chip,timed_endpoints,46200
-ssr_chip,wire_length_um,5.46203e+06
+ssr_chip,power_mw,73.632
+ssr_chip,setup_slack_ns,0.742302
+ssr_chip,synth_cells,29460
+ssr_chip,timed_endpoints,43792
+ssr_chip,wire_length_um,5.66157e+06
