@@ -186,13 +186,22 @@ planted in ``u_state1`` or ``u_pbuf1a`` set that macro's fail bit alone (release
 simulation*; an estimate, from behavioural SRAM models without delays). MBIST overwrites the tables and the page buffers, so every table word reads as
 unformatted until the next format. The registers are described in *Seedeater-SSR interface*, Registers and MBIST.
 
-Scan shifts with ``test_mode`` at 1 and ``scan_en`` at 1. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``
-through ``u_ftlN`` and a third of the top's flops, and the chains hold 2,303, 2,303 and 2,302 flops
+Scan shifts with ``test_mode`` at 1, ``scan_en`` at 1 and ``rst_n`` held high, which the shift constraints assume.
+Chain N runs from ``scan_in[N]`` through ``u_ftlN`` first and then a third of the top's flops to ``scan_out[N]``, and the chains hold 2,303, 2,303 and 2,302 flops
 (``make scan-shift-routed`` on the routed top of ``82ab71e``). While ``test_mode`` is 1 every flash chip enable is
 high, every ``WP#`` is low, the DQ drivers are off and the DQ inputs are held off the read capture registers, so
 shifting sends nothing to a fitted flash stack. The ``scan_out`` pads are low while ``test_mode`` is 0. Capture runs
 with ``test_mode`` at 1 and ``scan_en`` at 0; no sign-off constraint set covers it, and ``constraints/ssr_chip/capture.sdc``
 times it flat at the shift period.
+
+Revisions and spare cells
+-------------------------
+
+``ID`` (0x00) reads the device code, the base revision and the metal revision, 0x5353_5210 for release 1.1. Each
+metal revision bit is a tie cell with a tie of the other value placed beside it, and each level carries spare cells
+(56 in each ``ftl_ctrl`` copy, 588 at the top) with every input tied and every output open, so a later fix and its
+revision number can be made on the metal and via layers alone. The spares sit in the layout's ordinary rows and need
+nothing from the integrator. ``eco/README.rst`` describes how a change is made.
 
 IR-drop budget
 --------------
@@ -321,13 +330,10 @@ These items are open.
   against their budget of 40 s, so their margin depends on the machine's load (run record *Release 1.0*).
 - The MBIST runs are zero-delay simulations with behavioural SRAM models that plant one stuck cell in two of the ten
   macros, and the bench's cycle figures hold to one cycle (run record *ssr_chip MBIST simulation*).
-- The partition's Liberty views, by which sign-off times the top, read four boundary paths about 0.40 ns better than
-  flat timing does: the reset into each copy in shift and ``u_ftl2``'s scan input in func. They are bounded by
-  ``set_max_delay -ignore_clock_latency`` and end at registers inside the partition, whose clock latency the views
-  fold into their check arcs. Flat timing gives them 4.4 ns of slack or more. At ``u_ftl1/hold`` the views read
-  69 ps pessimistic in func and shift, from the pin's wire lumped into its capacitance. Every other compared path
-  agrees within 50 ps; mode mbist, the typical corner, hold at the slow corner and setup at the fast one were not
-  compared (run record *ssr_chip boundary timing*).
+- The partition's Liberty views, by which sign-off times the top, agree with flat timing within 50 ps at every compared
+  pin of the three copies, in func and shift, for setup at the slow corner and hold at the fast one. Mode mbist, the
+  typical corner, hold at the slow corner and setup at the fast one were not compared (run record *ssr_chip boundary
+  timing*).
 - No sign-off mode times the scan capture cycle, with ``test_mode`` high and ``scan_en`` low. Flat timing of it at
   the shift period of 40 ns meets setup by 0.985 ns and hold by 0.107 ns; capture at speed is not timed (run record
   *ssr_chip scan capture timing*).
