@@ -511,6 +511,17 @@ grep -q "nand0_dq driven in test mode" $(1)/run/shift.log
 grep "^chain 0: .*FAIL$$" $(1)/run/shift.log
 endef
 
+# a spare flop taken into use and left off the chains, which the chain trace must report
+.PHONY: scan-spare-fails
+scan-spare-fails: $(SCAN)/netlists/ssr_chip_final.v $(SCAN)/netlists/ftl_ctrl_final.v tests/cases/scan_spare_used.sed \
+  scripts/scan_trace.py
+	rm -rf $(SCAN)/spare_bad && mkdir -p $(SCAN)/spare_bad
+	sed -f tests/cases/scan_spare_used.sed $(SCAN)/netlists/ssr_chip_final.v > $(SCAN)/spare_bad/ssr_chip.v
+	! cmp -s $(SCAN)/netlists/ssr_chip_final.v $(SCAN)/spare_bad/ssr_chip.v || { echo "the case changes nothing"; exit 1; }
+	! python3 scripts/scan_trace.py $(SCAN)/spare_bad/ssr_chip.v $(SCAN)/netlists/ftl_ctrl_final.v $(SCAN)/spare_bad/trace \
+	  > $(SCAN)/spare_bad/trace.log 2>&1
+	grep "FAIL: 1 scan flops of the top on no chain, the first spare_0_12" $(SCAN)/spare_bad/trace.log
+
 .PHONY: scan-shift scan-shift-fails scan-shift-routed scan-shift-routed-fails
 scan-shift: $(SCAN)/netlists/ssr_chip_stitch.v $(SCAN)/netlists/ftl_ctrl_stitch.v
 	@$(call scan_shift,$(SCAN)/run,$(SCAN)/netlists/ssr_chip_stitch.v,$(SCAN)/netlists/ftl_ctrl_stitch.v)
@@ -679,7 +690,7 @@ check-lookup-fails: $(CHIP)/final.odb scripts/check_lookup.py tests/cases/lookup
 # Both levels are built to their GDS from this checkout, the sign-off command judges each, and the top a
 # second time for power and IR drop in mode mbist. The project's own checks follow. Every step runs, and
 # the target fails at the end if any of them failed.
-own_checks = flat-timing flat-timing-fails scan-shift-routed scan-shift-routed-fails xprop-routed xprop-routed-fails \
+own_checks = flat-timing flat-timing-fails scan-shift-routed scan-shift-routed-fails scan-spare-fails xprop-routed xprop-routed-fails \
   check-lookup check-lookup-fails chip-clock-check-routed check-clock-tree-fails chip-floorplan-check \
   check-floorplan-fails check-pad-order check-pad-order-fails check-redundancy check-redundancy-fails \
   bench-four-state bench-four-state-fails chip-utilization handoff-fails mbist-kit-sram mbist-kit-sram-fails \

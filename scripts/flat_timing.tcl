@@ -24,7 +24,8 @@ foreach delay {max min} {
 }
 
 # annotation
-# The nets between a port, its pad and its bond pad have no wire and no parasitics, as in sign-off. Any
+# The nets between a port, its pad and its bond pad have no wire and no parasitics, as in sign-off, and
+# an open output (a spare cell's, or the unused tie of a metal revision bit) drives no net at all. Any
 # other driver without them fails.
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 puts -nonewline $text
@@ -32,6 +33,7 @@ set unannotated none
 if {[regexp {Found (\d+) unannotated drivers} $text] && [regexp {Found (\d+) partially unannotated drivers} $text]} {
   set unannotated 0
   set pad_nets 0
+  set open_outputs 0
   foreach line [split $text \n] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
@@ -40,9 +42,15 @@ if {[regexp {Found (\d+) unannotated drivers} $text] && [regexp {Found (\d+) par
       incr pad_nets
       continue
     }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] && ![llength [get_nets -quiet -of_objects $pin]]} {
+      incr open_outputs
+      continue
+    }
     incr unannotated
   }
   puts "pad nets without parasitics: $pad_nets"
+  puts "open outputs: $open_outputs"
   if {$unannotated} { fail "$unannotated drivers lack parasitics" }
 } else {
   fail "no annotation report"

@@ -16,6 +16,7 @@ through = [
     (re.compile(r"sg13g2_IOPad(Tri)?Out\w+$|sg13g2_IOPadInOut\w+$"), "c2p", "pad", "pad"),
 ]
 flop_pattern = re.compile(r"sg13g2_sdf\w+$")
+spare_pattern = re.compile(r"spare_\d+_\d+$")
 latch_pattern = re.compile(r"sg13g2_dl[hl]\w*$")
 gate_pattern = re.compile(r"sg13g2_and2_\d+$")
 
@@ -326,6 +327,16 @@ def write_delays(path, top, partition, copies):
                           ' (DIVIDER /)\n' + "\n".join(entries) + "\n)\n")
 
 
+def spare_flops(netlist, flops):
+    # spare flops stay off the chains while their outputs are open
+    spares = set()
+    for name in flops:
+        cell = netlist.cells[name]
+        if spare_pattern.match(name) and all(netlist.loads[net] == [(name, "Q")] for net in cell["pins"].get("Q", [])):
+            spares.add(name)
+    return spares
+
+
 def main():
     if len(sys.argv) != 4:
         raise SystemExit("usage: scan_trace.py TOP_NETLIST PARTITION_NETLIST OUTPUT_FOLDER")
@@ -390,9 +401,13 @@ def main():
         if len(segments) != 1:
             faults.append(f"chain {chain} passes through {len(segments)} controller copies")
 
-    missed = sorted(name for name in top_flops if not on_chain[name])
+    top_spares = spare_flops(top, top_flops)
+    partition_spares = spare_flops(partition, partition_flops)
+    missed = sorted(name for name in top_flops if not on_chain[name] and name not in top_spares)
     doubled = sorted(name for name, count in on_chain.items() if count > 1)
-    missed_inside = sorted(partition_flops - set(segment_flops))
+    missed_inside = sorted(partition_flops - set(segment_flops) - partition_spares)
+    lines.append(f"spare flops off the chains with open outputs: {len(top_spares)} in the top, "
+                 f"{len(partition_spares)} in ftl_ctrl")
     if missed:
         faults.append(f"{len(missed)} scan flops of the top on no chain, the first {missed[0]}")
     if missed_inside:
