@@ -74,3 +74,30 @@ buffers) left setup +0.17 ns and hold +0.10 ns in func, on 38,255 cells. The che
 (``make check-clock-tree-fails``: advance -0.11 ns, not 1.10).
 
 The partition views are the routed ones of ftl_ctrl (insertion 0.47 to 0.48 ns at the slow corner).
+
+Release 1.1
+-----------
+
+The routed clock check (``make chip-clock-check-routed``) fails on release 1.1's layouts, which carry the spare cells
+and the flow's via resistance from the technology LEF. It misses two of its own targets, by at most 0.05 ns each, and
+keeps the rest.
+
+============================================  =================  ================
+Item                                          Slow               Fast
+============================================  =================  ================
+MBIST gated registers (52), off the mean      -0.190 ns          -0.173 ns
+``u_ftl1``, pin plus view against the mean    +0.199 ns          +0.172 ns
+``u_ftl0`` and ``u_ftl2``                     +0.008 to +0.022   +0.025 to +0.036
+Port registers (85), widest from the mean     -0.111 ns          -0.058 ns
+SRAM advance over their I/O registers         1.109 to 1.233 ns
+============================================  =================  ================
+
+The check allows 0.15 ns. The gated branch already stood 0.23 ns early at the tree stage
+(``make chip-clock-check`` on placement estimates), because the delay cells that level it come in steps of 0.21 ns
+and more, and the stage adds one only where the gap is at least the step less 0.05 ns. ``u_ftl1`` met the target
+there (+0.031 ns) and is 0.17 ns later after detailed routing (+0.200 ns on ``9_route``, before any routed repair).
+With the platform's old via resistance the extracted gated branch meets the target and ``u_ftl1`` still misses it
+(+0.184 ns), so the via resistance explains the first miss and not the second. Sign-off's own clock check passes, and
+setup, hold and flat timing hold in every mode with these arrivals. Both misses stay open as listed misses of release
+1.1. A finer last delay step for the gated branch and a rebalance of the partition pins on routed parasitics are the
+fixes, and neither was tried in this release.

@@ -93,12 +93,15 @@ def top_shapes(number):
     return region
 
 
-def fill(name, layer, datatype, width, height, space_x, space_y, free, left=None):
-    """Tiles the free region and returns their count; what they leave goes to left when given."""
+def fill(name, layer, datatype, width, height, space_x, space_y, free, left=None, aligned=True):
+    """Tiles the free region and returns their count; what they leave goes to left when given. Unaligned
+    tiles start afresh in each free polygon, which fits more of them."""
     cell = layout.create_cell(name)
     cell.shapes(layout.layer(layer, datatype)).insert(pya.Box(0, 0, um(width), um(height)))
     footprint = pya.Box(0, 0, um(width + space_x), um(height + space_y))
-    top.fill_region(free, cell.cell_index(), footprint, pya.Point(0, 0), left, pya.Vector(0, 0), None, pya.Box())
+    origin = pya.Point(0, 0) if aligned else None
+    top.fill_region(free, cell.cell_index(), footprint, origin=origin, remaining_parts=left,
+                    fill_margin=pya.Vector(0, 0), remaining_polygons=None, glue_box=pya.Box())
     return sum(instance.na * instance.nb if instance.is_regular_array() else 1
                for instance in top.each_inst() if instance.cell_index == cell.cell_index())
 
@@ -145,14 +148,18 @@ for name, number, width, height, space, clearance, distance in metals:
     blocked.merge()
     free = inside - blocked.sized(um(clearance))
     left = pya.Region() if distance else None
-    tiles = fill("fill_" + name.lower(), number, 22, width, height, space, space, free, left)
+    # Metal2's tiles start afresh in each free polygon: on the die's grid, one 800 um window over the
+    # channel logic, u_ftl1 and the page buffers held 24.9 % (M2Fil.h asks 25 %).
+    aligned = number != 10
+    tiles = fill("fill_" + name.lower(), number, 22, width, height, space, space, free, left, aligned=aligned)
     if distance:
         rest = pya.Region() if number in (8, 10) else None
-        tiles += fill("fill_" + name.lower() + "_small", number, 22, 2.0, 2.0, distance, distance, left, rest)
+        tiles += fill("fill_" + name.lower() + "_small", number, 22, 2.0, 2.0, distance, distance, left, rest,
+                      aligned=aligned)
         if number == 8:
             tiles += fill("fill_metal1_least", number, 22, 1.0, 1.0, distance, distance, rest & filler_rows)
         elif number == 10:
-            tiles += fill("fill_metal2_least", number, 22, 1.0, 1.0, distance, distance, rest)
+            tiles += fill("fill_metal2_least", number, 22, 1.0, 1.0, distance, distance, rest, aligned=aligned)
     report.append(f"{name} {tiles}")
 
 print("fill tiles: " + ", ".join(report))

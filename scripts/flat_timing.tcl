@@ -43,7 +43,7 @@ if {[regexp {Found (\d+) unannotated drivers} $text] && [regexp {Found (\d+) par
       continue
     }
     set pin [get_pins -quiet $name]
-    if {[llength $pin] && ![llength [get_nets -quiet -of_objects $pin]]} {
+    if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
       incr open_outputs
       continue
     }
