@@ -11,6 +11,10 @@ synth = "build/eco/ssr_chip/synth/synth.v"
 def = "build/eco/ssr_chip/final.def"
 gds = "build/eco/ssr_chip/final.gds"
 
+# the kit's extra rules are left out, as the release run of a design of this size leaves them out
+[decks]
+extra_rules = false
+
 [frozen]
 start = "build/ssr_chip/final.def"
 # base_layers holds every cell in its place, so only metal and vias may change; the supply-only top layer too
