@@ -286,30 +286,29 @@ The figures below come from *Seedeater-SSR*, Status, and name the run and commit
      - Run (commit)
    * - ``ftl_ctrl`` at the release bars
      - SIGNOFF PASS, 28 checks
-     - ``make signoff RELEASE=1`` on a clean checkout of ``4627b0c`` (release 1.0)
+     - ``make signoff RELEASE=1`` on a clean checkout of ``ff99800`` (release 1.1)
    * - ``ssr_chip`` at the release bars
      - SIGNOFF FAIL on electrical alone (the DQ load), 30 checks passed
      - the same run
    * - Setup, slow corner, every mode
-     - top +0.655 ns (func and mbist) and +0.997 ns (shift), ``ftl_ctrl`` +0.558 ns (func) and +9.558 ns (shift)
+     - top +0.742 ns (func and mbist) and +0.974 ns (shift), ``ftl_ctrl`` +0.578 ns (func) and +9.578 ns (shift)
      - the same run, run record *Sign-off reports by level and mode*
    * - Hold, fast and slow corners, every mode
-     - top +0.094 ns fast and +0.308 ns slow, ``ftl_ctrl`` +0.070 ns fast and +0.276 ns slow
+     - top +0.118 ns fast and +0.253 ns slow, ``ftl_ctrl`` +0.071 ns fast and +0.273 ns slow
      - the same run and record
    * - Flat timing, every mode
-     - setup +0.619 ns (+0.985 ns in shift), hold +0.107 ns
+     - setup +0.774 ns (+0.969 ns in shift), hold +0.106 ns
      - the same run
    * - Power, typical corner
-     - 72.4 mW on the functional workload, 111.0 mW over the clean MBIST run (estimates)
+     - 73.6 mW on the functional workload, 112.1 mW over the clean MBIST run (estimates)
      - the same run and record
    * - Static IR drop
-     - VDD 0.170%, VSS 0.188% on the functional workload; VDD 0.391%, VSS 0.554% over MBIST; ``ftl_ctrl`` 0.023%
+     - VDD 0.169%, VSS 0.197% on the functional workload; VDD 0.397%, VSS 0.555% over MBIST; ``ftl_ctrl`` 0.018%
        (estimates)
      - the same run and record
    * - MBIST
-     - all ten macros clean in 10,249 cycles on the RTL and the routed netlist, each planted fault reported on its
-       own macro (estimate)
-     - the same run, run record *ssr_chip MBIST simulation*
+     - all ten macros clean in 10,249 cycles in the bench on the RTL and the netlists (estimate)
+     - the same run; run record *ssr_chip MBIST simulation* (release 1.0) for the planted faults
 
 These items are open.
 
@@ -321,13 +320,21 @@ These items are open.
 - The south pin order is this design's own. It stays open until it is confirmed against the flash-stack board.
 - The bond pads are the kit's TopMetal2 squares. Each port's pin stands on its pad's TopMetal1 pin under the bond
   pad, so no signal wire uses TopMetal2, but the bond pads themselves are on that layer.
-- The kit's extra rules mark 23 minimum-area pieces where the deck cuts the partitions' wiring at their outlines.
-  Sign-off does not count them, since they lie inside copies that passed on their own, and a release of a design of
-  this size leaves the extra rules out. The full GDS has no such piece (run record *ssr_chip sign-off*).
+- The kit's extra rules marked 23 minimum-area pieces in release 1.0, where the deck cuts the partitions' wiring at
+  their outlines. Sign-off does not count them, since they lie inside copies that passed on their own, and a release
+  of a design of this size leaves the extra rules out. They were not run on release 1.1 (run record *ssr_chip
+  sign-off*).
+- Scan chain 2 shifts one stage longer than its 2,302 flops in release 1.1, because its inverted-clock flop now follows
+  the lockup latch behind ``u_ftl2``'s segment. In the shift simulation of the routed netlist its walking one leaves
+  after 2,303 shifts, and the scan output is unknown in the shift before (run record *Release 1.1*).
+- The routed clock tree misses two of the project's own targets in release 1.1: the MBIST gated registers arrive
+  0.190 ns before the mean of ``clk`` and ``u_ftl1``'s registers 0.199 ns after it, against 0.15 ns (run record
+  *ssr_chip clock tree*).
 - Mutation testing of the chip leaves survivors, each listed with the reason that it survives in *Testbench of
   ssr_chip*, Mutation testing. The reasons rest on reading the RTL, not on a proof.
-- The chip bench's eight runs took 32.3 s in the release run and 22.7 to 30.7 s in earlier whole sign-off runs,
-  against their budget of 40 s, so their margin depends on the machine's load (run record *Release 1.0*).
+- The chip bench's eight runs took 17.5 s in the release run of 1.1, 32.3 s in that of 1.0 and 22.7 to 30.7 s in
+  earlier whole sign-off runs, against their budget of 40 s, so their margin depends on the machine and its load (run
+  records *Release 1.1* and *Release 1.0*).
 - The MBIST runs are zero-delay simulations with behavioural SRAM models that plant one stuck cell in two of the ten
   macros, and the bench's cycle figures hold to one cycle (run record *ssr_chip MBIST simulation*).
 - The partition's Liberty views, by which sign-off times the top, agree with flat timing within 50 ps at every compared

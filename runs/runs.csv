@@ -106,3 +106,12 @@ release_4627b0c,ssr_chip,flat timing,func,0.619,0.000,0.107,,,,,,release_1_0.rst
 release_4627b0c,ssr_chip,flat timing,mbist,0.619,0.000,0.107,,,,,,release_1_0.rst
 release_4627b0c,ssr_chip,flat timing,shift,0.985,0.000,0.107,,,,,,release_1_0.rst
 capture_9ef873d,ssr_chip,flat timing,capture,0.985,0.000,0.107,,,,,,ssr_chip_capture_timing.rst
+release_ff99800,ftl_ctrl,release sign-off,func,0.578,0.000,0.071,,0,61481,3888,60.6,release_1_1.rst
+release_ff99800,ftl_ctrl,release sign-off,shift,9.578,0.000,0.071,,0,61481,3888,60.6,release_1_1.rst
+release_ff99800,ssr_chip,release sign-off,func,0.742,0.000,0.118,,0,,42238,55.5,release_1_1.rst
+release_ff99800,ssr_chip,release sign-off,mbist,0.742,0.000,0.118,,0,,42238,55.5,release_1_1.rst
+release_ff99800,ssr_chip,release sign-off,shift,0.974,0.000,0.118,,0,,42238,55.5,release_1_1.rst
+release_ff99800,ssr_chip,flat timing,func,0.774,0.000,0.106,,,,,,release_1_1.rst
+release_ff99800,ssr_chip,flat timing,mbist,0.774,0.000,0.106,,,,,,release_1_1.rst
+release_ff99800,ssr_chip,flat timing,shift,0.969,0.000,0.106,,,,,,release_1_1.rst
+eco_fc02200,ssr_chip,metal-only ECO,func,0.742,0.000,0.118,,0,,42238,55.5,eco_trial.rst
