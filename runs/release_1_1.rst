@@ -58,6 +58,10 @@ byte for byte (SHA-256 of ``build/ssr_chip/final.odb`` begins ``b61a1d8a22f5``).
 ``e37ac23`` had failed DRC on one density window (M2Fil.h, 24.87% against 25%) and three own checks that did not yet
 know the spares; ``ff99800`` fills Metal2 more densely and teaches the checks, and changes no database.
 
+Release 1.0's commit still builds as it did: a clean clone of ``4627b0c`` ran ``make ftl-views ftl-gds chip-gds
+THREADS=8`` on this machine in 13 min, and its final databases' SHA-256 begin ``effc632478e5`` (``ssr_chip``) and
+``048aebc1e9dc`` (``ftl_ctrl``), as release 1.0's record gives.
+
 Verdicts at the release bars
 ----------------------------
 
