@@ -1174,7 +1174,13 @@ Resets and modes
 
 ``rst_n`` is asserted asynchronously and released through synchronizers: three in the ``clk`` domain (one for each copy,
 each copy and the top logic taking the vote) and one in the ``rec_clk`` domain, which the record soft reset also asserts.
-The SPI frame logic has no synchronizer, as it is cleared while ``spi_cs_n`` is high or ``rst_n`` is low. The soft resets
+The SPI frame logic has no synchronizer, as it is cleared while ``spi_cs_n`` is high or ``rst_n`` is low. The registers
+on the SRAM macros' pins (the wrappers' enables and the collars' BIST enables) and the table engine's write stage are
+the exception to the asynchronous assertion: they take the reset at their data inputs and clear on the next ``clk``
+edge. An asynchronous clear there would move ``A_MEN`` or ``A_WEN`` inside the macro's setup or hold window, or change
+the row or data of a write that the wrappers still take, and the word written would be undefined. A table write that
+the wrappers have taken therefore completes, and every other table word is kept, whenever ``rst_n`` falls. No page
+buffer holds a page across ``rst_n``, since every slot returns to free. The soft resets
 are synchronous clears in the ``clk`` domain. While ``test_mode`` is 1 each reset synchronizer passes ``rst_n`` straight
 through, so scan controls every reset.
 

@@ -34,21 +34,29 @@ module mbist_collar #(
   assign compare_in_range = (ADDR_BITS > 9) | ~step_compare_upper;
 
   // bist port registers
-  // bist_men stays low until bist_en has been high for two edges, and the controller idles two cycles before bist_on falls
-  always_ff @(posedge clk or negedge rst_n) begin
+  // bist_men stays low until bist_en has been high for two edges, and the controller idles two cycles before bist_on falls.
+  // The registers on the macro's pins clear on a clock edge, as in the wrappers, so a reset never moves a pin inside
+  // the macro's setup or hold window.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_en <= 1'b0;
-      bist_ready <= 1'b0;
       bist_men <= 1'b0;
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
-      compare <= 1'b0;
     end else begin
       bist_en <= bist_on;
-      bist_ready <= bist_on & bist_en;
       bist_men <= step_valid & bist_on & bist_ready & in_range;
       bist_wen <= step_write;
       bist_ren <= ~step_write;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_ready <= 1'b0;
+      compare <= 1'b0;
+    end else begin
+      bist_ready <= bist_on & bist_en;
       compare <= step_compare & compare_in_range;
     end
   end

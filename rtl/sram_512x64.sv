@@ -23,7 +23,9 @@ module sram_512x64 (
   logic [63:0] macro_dout;
 
   // input registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The control registers clear on a clock edge. An asynchronous clear would move A_MEN and A_WEN at the moment
+  // rst_n falls, inside the macro's setup or hold window, and leave the word being written undefined.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       men_q <= 1'b0;
       wen_q <= 1'b0;

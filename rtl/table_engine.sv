@@ -225,7 +225,9 @@ module table_engine
 
   assign format_done = wr_format && wr_row == 10'(LAST_ROW);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The write stage clears on a clock edge. The wrappers take the write from it at E5, so an asynchronous clear
+  // could change the row or the data under a write enable that the wrappers still take.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_valid <= 1'b0;
       wr_format <= 1'b0;

@@ -51,7 +51,7 @@ reason = "the SPI frame registers and toggles are cleared while rst_n is low (th
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "the reset pad is released through a synchronizer in each of the clk and rec_clk domains"
+reason = "the reset pad is released through a synchronizer in each of the clk and rec_clk domains. Its assertion clears the other registers at once, except the registers on the SRAM macros' pins and the table write stage, which take the reset at their data inputs and clear on the next clk edge, a cycle before the macro samples them, so no macro pin moves inside the macro's setup or hold window"
 
 [[crossing]]
 scheme = "reset"
