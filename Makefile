@@ -184,7 +184,14 @@ CHIP_LEFS = $(FTL_LEFS) $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70
 chip-floorplan-check: $(CHIP)/6_detail.odb
 	$(call check_floorplan,ssr_chip,$(CHIP)/6_detail.def,$(CHIP_LEFS),$(CHIP)/scan_chains.txt,Metal2-TopMetal1,) > $(CHIP)/floorplan_check.log 2>&1 \
 	  || { grep "floorplan check" $(CHIP)/floorplan_check.log; exit 1; }
-	grep -E "utilization|chain lengths|um$$|floorplan check" $(CHIP)/floorplan_check.log
+	grep -E "utilization|chain lengths|um$$|strip|floorplan check" $(CHIP)/floorplan_check.log
+
+# the check must fail on a copy whose clear strip lacks its keep-out
+.PHONY: chip-floorplan-check-fails
+chip-floorplan-check-fails: $(CHIP)/6_detail.odb
+	! $(call check_floorplan,ssr_chip,$(CHIP)/6_detail.def,$(CHIP_LEFS),$(CHIP)/scan_chains.txt,Metal2-TopMetal1,tests/cases/partition_strip_removed.tcl) > $(CHIP)/floorplan_bad.log 2>&1
+	grep -q "the north strip of u_ftl1 has no keep-out" $(CHIP)/floorplan_bad.log
+	grep "floorplan check" $(CHIP)/floorplan_bad.log
 
 # utilization of the core at synthesis (the floorplan), at placement and routed, fill left out
 .PHONY: chip-utilization
@@ -692,7 +699,7 @@ check-lookup-fails: $(CHIP)/final.odb scripts/check_lookup.py tests/cases/lookup
 # the target fails at the end if any of them failed.
 own_checks = flat-timing flat-timing-fails scan-shift-routed scan-shift-routed-fails scan-spare-fails xprop-routed xprop-routed-fails \
   check-lookup check-lookup-fails chip-clock-check-routed check-clock-tree-fails chip-floorplan-check \
-  check-floorplan-fails check-pad-order check-pad-order-fails check-redundancy check-redundancy-fails \
+  chip-floorplan-check-fails check-floorplan-fails check-pad-order check-pad-order-fails check-redundancy check-redundancy-fails \
   bench-four-state bench-four-state-fails chip-utilization handoff-fails mbist-kit-sram mbist-kit-sram-fails \
   capture-timing capture-timing-fails boundary-timing boundary-timing-fails
 # RELEASE=1 judges both levels at the release bars, where an open item fails.

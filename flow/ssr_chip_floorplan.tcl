@@ -240,9 +240,10 @@ foreach inst [$block getInsts] {
   set x1 [expr {[$box xMax] / double($micron)}]
   set y0 [expr {[$box yMin] / double($micron)}]
   set y1 [expr {[$box yMax] / double($micron)}]
-  set left [expr {max($x0 - $clear, $::left)}]
-  set right [expr {min($x1 + $clear, $::right)}]
-  foreach area [list [list $left $y1 $right [expr {$y1 + $clear}]] [list $left [expr {$y0 - $clear}] $right $y0] \
+  set strip_west [expr {max($x0 - $clear, $left)}]
+  set strip_east [expr {min($x1 + $clear, $right)}]
+  foreach area [list [list $strip_west $y1 $strip_east [expr {$y1 + $clear}]] \
+      [list $strip_west [expr {$y0 - $clear}] $strip_east $y0] \
       [list [expr {$x0 - $west_clear}] $y0 $x0 $y1]] {
     [keep_out {*}$area] setSoft
   }

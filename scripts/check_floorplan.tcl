@@ -116,6 +116,42 @@ if {[dict exists $target partitions]} {
   }
 }
 
+# clear strips of the copies
+# each copy keeps soft keep-outs over the strips above and below it, reaching past its ends, and west of it
+if {[dict exists $target partition_clear]} {
+  set clear [expr {round([dict get $target partition_clear] * $micron)}]
+  set west_clear [expr {round([dict get $target partition_clear_west] * $micron)}]
+  set slack [expr {round($micron)}]
+  set core [$block getCoreArea]
+  set soft {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { lappend soft [$blockage getBBox] }
+  }
+  foreach name [dict get $target partitions] {
+    set box [[$block findInst $name] getBBox]
+    set west [expr {max([$box xMin] - $clear, [$core xMin])}]
+    set east [expr {min([$box xMax] + $clear, [$core xMax])}]
+    set strips [list \
+      north [list $west [$box yMax] $east [expr {[$box yMax] + $clear}]] \
+      south [list $west [expr {[$box yMin] - $clear}] $east [$box yMin]] \
+      west [list [expr {[$box xMin] - $west_clear}] [$box yMin] [$box xMin] [$box yMax]]]
+    foreach {side strip} $strips {
+      lassign $strip x0 y0 x1 y1
+      set covered 0
+      foreach area $soft {
+        if {[$area xMin] <= $x0 + $slack && [$area yMin] <= $y0 + $slack && [$area xMax] >= $x1 - $slack
+            && [$area yMax] >= $y1 - $slack} {
+          set covered 1
+          break
+        }
+      }
+      puts [format "%s %s strip: %.1f %.1f %.1f %.1f um, %s" $name $side [um $x0] [um $y0] [um $x1] [um $y1] \
+        [expr {$covered ? "kept out" : "open"}]]
+      if {!$covered} { fail "the $side strip of $name has no keep-out" }
+    }
+  }
+}
+
 # scan chains
 set lengths {}
 set chains [open $::env(CHAINS)]

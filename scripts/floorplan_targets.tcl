@@ -20,5 +20,7 @@ dict set targets ssr_chip {
   orientation {u_map* R0 u_state* MX u_pbuf* R0}
   partitions {u_ftl0 u_ftl1 u_ftl2}
   partition_spacing 200
+  partition_clear 50
+  partition_clear_west 20
   chains 3
 }
