@@ -142,7 +142,9 @@ foreach chain $chains piece $pieces {
   lassign $chain scan_in scan_out segment
   # The partition's segment opens the chain, straight from the scan input pad, so that no copy's scan input
   # is a crossing from another clock. Flops on an inverted clock follow, so that no chain ends on a
-  # half-cycle path into its scan output.
+  # half-cycle path into its scan output. A lockup latch stands only between two rising-edge clocks: next to
+  # a flop on an inverted clock the half-cycle path already covers the skew, and a latch there, open in the
+  # other phase, would hold one stage of its own.
   set order {}
   if {$segment ne ""} { lappend order [list $segment] }
   set roots [lsort -unique [lmap unit $piece { clock_root [lindex $unit 0] }]]
@@ -164,7 +166,8 @@ foreach chain $chains piece $pieces {
       set is_segment [expr {$element eq $segment}]
       set here [[[$inst findITerm [expr {$is_segment ? "clk" : "CLK"}]] getNet] getName]
       set here_root [expr {$is_segment ? $here : [clock_root $inst]}]
-      if {$clock ne "" && ($here_root ne $root || $is_segment || $previous eq $segment)} {
+      set crossing [expr {$here_root ne $root || $is_segment || $previous eq $segment}]
+      if {$clock ne "" && $crossing && ![inverted_clock $root] && ![inverted_clock $here_root]} {
         set label [llength $chains_done]_[incr latches]
         set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] scan_lockup_$label]
         set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_tie_$label]
