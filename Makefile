@@ -422,6 +422,28 @@ check-redundancy-fails:
 	! python3 scripts/check_redundancy.py tests/cases/redundancy_merged.v > $(CHIP)/redundancy_bad.log 2>&1
 	grep -m 3 "^FAIL" $(CHIP)/redundancy_bad.log
 
+# Registers that drive the SRAM macros' inputs, and the table engine's write stage behind the table wrappers,
+# take no asynchronous set or reset, on the top's netlist with the partition's views. The case clears
+# u_map0's write enable register from rst_n.
+MACRO_CONTROLS = build/macro_controls
+check_macro_controls = $(chip_env) NETLIST=$(1) sta -no_init -no_splash -exit scripts/check_macro_controls.tcl > $(2) 2>&1
+.PHONY: check-macro-controls check-macro-controls-fails
+check-macro-controls: $(CHIP)/synth/synth.v $(FTL)/views/ftl_ctrl_slow.lib scripts/check_macro_controls.tcl
+	mkdir -p $(MACRO_CONTROLS)
+	$(call check_macro_controls,$<,$(MACRO_CONTROLS)/synth.log) \
+	  || { grep -E "^rule [12]: [0-9]|failed" $(MACRO_CONTROLS)/synth.log; grep -m 10 "^rule [12]: [^0-9]" $(MACRO_CONTROLS)/synth.log; exit 1; }
+	grep "^rule [12]: [0-9]" $(MACRO_CONTROLS)/synth.log
+	grep "macro controls passed" $(MACRO_CONTROLS)/synth.log
+
+check-macro-controls-fails: $(CHIP)/synth/synth.v $(FTL)/views/ftl_ctrl_slow.lib scripts/check_macro_controls.tcl \
+  tests/cases/macro_control_reset.sed
+	mkdir -p $(MACRO_CONTROLS)
+	sed -f tests/cases/macro_control_reset.sed $< > $(MACRO_CONTROLS)/synth_bad.v
+	! cmp -s $< $(MACRO_CONTROLS)/synth_bad.v || { echo "the case changes nothing in synth.v"; exit 1; }
+	! $(call check_macro_controls,$(MACRO_CONTROLS)/synth_bad.v,$(MACRO_CONTROLS)/bad.log)
+	grep "rule 1: u_map0\.wen_q\$$[^ ]* RESET_B reaches u_map0\.u_macro/A_WEN, from rst_n$$" $(MACRO_CONTROLS)/bad.log
+	grep "macro controls failed: rule 1:" $(MACRO_CONTROLS)/bad.log
+
 # the protocol models, outside continuous integration
 .PHONY: model
 model:
@@ -693,6 +715,7 @@ check-lookup-fails: $(CHIP)/final.odb scripts/check_lookup.py tests/cases/lookup
 own_checks = flat-timing flat-timing-fails scan-shift-routed scan-shift-routed-fails scan-spare-fails xprop-routed xprop-routed-fails \
   check-lookup check-lookup-fails chip-clock-check-routed check-clock-tree-fails chip-floorplan-check \
   check-floorplan-fails check-pad-order check-pad-order-fails check-redundancy check-redundancy-fails \
+  check-macro-controls check-macro-controls-fails \
   bench-four-state bench-four-state-fails chip-utilization handoff-fails mbist-kit-sram mbist-kit-sram-fails \
   capture-timing capture-timing-fails boundary-timing boundary-timing-fails
 # RELEASE=1 judges both levels at the release bars, where an open item fails.
