@@ -142,9 +142,10 @@ foreach chain $chains piece $pieces {
   lassign $chain scan_in scan_out segment
   # The partition's segment opens the chain, straight from the scan input pad, so that no copy's scan input
   # is a crossing from another clock. Flops on an inverted clock follow, so that no chain ends on a
-  # half-cycle path into its scan output. A lockup latch stands only between two rising-edge clocks: next to
-  # a flop on an inverted clock the half-cycle path already covers the skew, and a latch there, open in the
-  # other phase, would hold one stage of its own.
+  # half-cycle path into its scan output. A flop on an inverted clock takes a lockup latch before it, as at
+  # any other crossing, because the rising-edge flop ahead of it would otherwise replace its bit before the
+  # falling edge takes it. It takes none after it: its half-cycle path into the next rising edge is already
+  # one stage, and a latch there holds one more.
   set order {}
   if {$segment ne ""} { lappend order [list $segment] }
   set roots [lsort -unique [lmap unit $piece { clock_root [lindex $unit 0] }]]
@@ -167,7 +168,7 @@ foreach chain $chains piece $pieces {
       set here [[[$inst findITerm [expr {$is_segment ? "clk" : "CLK"}]] getNet] getName]
       set here_root [expr {$is_segment ? $here : [clock_root $inst]}]
       set crossing [expr {$here_root ne $root || $is_segment || $previous eq $segment}]
-      if {$clock ne "" && $crossing && ![inverted_clock $root] && ![inverted_clock $here_root]} {
+      if {$clock ne "" && $crossing && !([inverted_clock $root] && ![inverted_clock $here_root])} {
         set label [llength $chains_done]_[incr latches]
         set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] scan_lockup_$label]
         set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_tie_$label]
