@@ -1129,8 +1129,10 @@ One request is outstanding at a time. ``tbl_valid`` is a one-cycle pulse from
 the E0 register, and the next request waits for the response registered at
 E5. The request fields are zero between pulses. A map request's index is the
 logical block, a state request's index the physical block, and a rebase's
-index 4 * w. An assertion in the module checks that every lookup is answered
-at E5.
+index 4 * w. An assertion at the top checks that every voted lookup reaches
+all three copies at E5. It reads the voted request and not each copy's own,
+because a copy put out of step by an upset issues requests that the vote drops
+and receives responses to requests that it did not make until the next walk.
 
 Clocks
 ------

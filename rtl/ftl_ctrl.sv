@@ -946,11 +946,9 @@ module ftl_ctrl
 
   assign scan_out = 1'b0;
 
-  // lookups come back at E5, one request at a time
+  // a table step asks again only after its response
+  // the lookup latency is asserted at the top on the voted request, since an upset copy can fall out of step
   /* verilator lint_off SYNCASYNCNET */
-  lookup_latency : assert property (@(posedge clk) disable iff (!rst_n || ckpt_clear)
-    $past(tbl_valid && tbl_op == TABLE_READ, 4) |-> tbl_rsp_valid);
-
   single_request : assert property (@(posedge clk) disable iff (!rst_n)
     request |-> (step_q < STEP_MAP_READ) || rsp_valid_q);
   /* verilator lint_on SYNCASYNCNET */

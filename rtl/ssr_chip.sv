@@ -599,6 +599,14 @@ module ssr_chip (
     .mem_dout        (table_dout)
   );
 
+  // voted lookups reach all three copies at E5
+  // the vote is checked and not each copy, since a copy put out of step by an upset sees responses to
+  // requests that it did not make until the next walk
+  // verilator lint_off SYNCASYNCNET
+  lookup_latency : assert property (@(posedge clk_core) disable iff (!core_rst_n || (|copy_ckpt_clear))
+    $past(tbl_valid && tbl_op == ssr_pkg::TABLE_READ, 4) |-> tbl_rsp_valid == 3'b111);
+  // verilator lint_on SYNCASYNCNET
+
   // memory BIST
   logic       mbist_start;
   logic       mbist_busy;

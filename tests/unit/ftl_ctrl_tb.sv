@@ -312,6 +312,10 @@ module ftl_ctrl_tb;
     endcase
   endtask
 
+  // voted lookups answered at E5, as the top asserts for the table engine
+  lookup_latency : assert property (@(posedge clk) disable iff (!rst_n || ckpt_clear)
+    $past(tbl_valid_v && tbl_op_v == TABLE_READ, 4) |-> rsp_valid);
+
   always @(negedge clk) begin
     rsp_valid = 1'b0;
     rsp_data = 28'd0;
