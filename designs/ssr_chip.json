@@ -82,6 +82,7 @@
       "+test=mbist +macro_fault=u_state1 +macro_fault_row=700 +macro_fault_bit=37 +macro_fault_from=2",
       "+test=mbist +macro_fault=u_pbuf1a +macro_fault_row=300 +macro_fault_bit=5 +macro_fault_value=0 +macro_fault_from=2",
       "+test=tmr +seed=1",
+      "+test=upset +seed=3",
       "+test=tables",
       "+test=resets +seed=2",
       "+test=errors +seed=3"

@@ -1054,6 +1054,154 @@ module ssr_chip_tb;
     expect_recoveries(0, 1, 0, "copy 1 on another slot");
   endtask
 
+  // upset: copy 0's alloc_index inverted between two records of one block, then seeded upsets of other state bits
+  function automatic int state_bits(int word);
+    case (word)
+      3:       return 31;
+      4, 5, 6: return 24;
+      7:       return 12;
+      default: return 32;
+    endcase
+  endfunction
+
+  task automatic test_upset();
+    localparam int BLOCK = 4;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] flags;
+    logic [56:0] fields;
+    int          recorded [$];
+    int          first_page [8];
+
+    for (int index = 0; index < 8; index++)
+      first_page[index] = -1;
+    bring_up();
+    flash_times(3000.0, 20000.0, 40000.0);
+    format_tables();
+
+    step("bit 6 of copy 0's alloc_index inverted while idle, between two records of one logical block");
+    feed_pages(0, 2);
+    run_command(RECORD, BLOCK, 2, 1000.0, RESULT_OK, "record before the upset");
+    check_programmed(BLOCK, 2, 0, 2);
+    expect_irq_bit(IRQ_RECOVERY, 0, "record before the upset");
+    reg_write(RECOVERY_COUNTS, 0);
+    reg_write(VOTE_FLAGS, 0);
+    reg_write(INJECT_STATE, 32'h0d8);
+    expect_reg(VOTE_FLAGS, 32'h7, 32'h0, "alloc_index upset while idle");
+    feed_pages(1, 2);
+    start_command(RECORD, BLOCK, 2);
+    finish_command(1000.0, RESULT_OK, "record after the upset", status);
+    check(int'(status[31:16]) == 2, $sformatf("record after the upset: pages done %0d", status[31:16]));
+    check_programmed(BLOCK, 2, 1, 2);
+
+    // copy 0 alone starts its scan at entry 64, so the vote must still take block 1 and block 4097, the free
+    // blocks of lowest count and number once the first record's blocks are released with a count of 1
+    map_word(BLOCK, fields);
+    check(fields[12:0] == 13'd1 && fields[40:28] == 13'(4096 + 1),
+          $sformatf("record after the upset: logical blocks %0d and %0d map to %0d and %0d, expected 1 and 4097",
+                    BLOCK, BLOCK + 1, fields[12:0], fields[40:28]));
+    expect_reg(VOTE_FLAGS, 32'h7, 32'h1, "copy 0's lookups after the upset");
+    expect_recoveries(1, 0, 0, "alloc_index upset while idle");
+    expect_irq_bit(IRQ_RECOVERY, 1, "alloc_index upset while idle");
+
+    reg_write(RECOVERY_COUNTS, 0);
+    reg_write(VOTE_FLAGS, 0);
+    expect_pages(1, 2);
+    run_command(PLAYBACK, BLOCK, 2, 1000.0, RESULT_OK, "playback after the restore");
+    wait_playback(2, 100.0, "playback after the restore");
+    expect_reg(VOTE_FLAGS, 32'h7, 32'h0, "copies after the restore");
+    expect_recoveries(0, 0, 0, "playback after the restore");
+    recorded.push_back(BLOCK);
+    first_page[BLOCK / 2] = 1;
+
+    // each mix of at once or deferred and before or during the command comes twice, a record in the first round and
+    // the last, a playback in the others, since a record's two allocations take most of a round's time
+    for (int round = 0; round < 8; round++) begin
+      int    copy;
+      int    word;
+      int    position;
+      bit    record;
+      bit    defer;
+      bit    during;
+      int    block;
+      int    first;
+      string what;
+
+      record = round == 0 || round == 7;
+      defer = round[0];
+      during = round[1];
+      copy = pick(0, 2);
+      word = pick(0, 7);
+      position = pick(0, state_bits(word) - 1);
+      if (record) begin
+        block = 2 * pick(0, 7);
+        first = pick(0, 7);
+      end else begin
+        block = recorded[pick(0, recorded.size() - 1)];
+        first = first_page[block / 2];
+      end
+      what = $sformatf("round %0d, copy %0d word %0d bit %0d", round, copy, word, position);
+      what = {what, defer ? string'(" deferred") : string'(" at once"), during ? string'(" during") : string'(" before"),
+              record ? string'(" a record") : string'(" a playback"), $sformatf(" of logical block %0d", block)};
+      step(what);
+
+      reg_write(RECOVERY_COUNTS, 0);
+      reg_write(VOTE_FLAGS, 0);
+      if (!during)
+        inject(copy, word, position, defer);
+      if (record) begin
+        feed_pages(first, 2);
+        start_command(RECORD, block, 2);
+      end else begin
+        expect_pages(first, 2);
+        start_command(PLAYBACK, block, 2);
+      end
+      if (during) begin
+        if (record)
+          repeat (pick(100, 60000)) @(posedge clk);
+        else
+          after_flash_operation(pick(0, 400));
+        inject(copy, word, position, defer);
+      end
+      finish_command(1000.0, RESULT_OK, what, status);
+      check(int'(status[31:16]) == 2, $sformatf("%s: pages done %0d", what, status[31:16]));
+      if (record) begin
+        check_programmed(block, 2, first, 2);
+        if (first_page[block / 2] < 0)
+          recorded.push_back(block);
+        first_page[block / 2] = first;
+      end else begin
+        wait_playback(2, 100.0, what);
+      end
+
+      // an upset after the command's last walk stays until the first walk of the next command
+      run_command(SCRUB, block, 2, 1000.0, RESULT_OK, {what, ", scrub after it"});
+      reg_read(VOTE_FLAGS, flags);
+      check((flags[2:0] & ~(3'b001 << copy)) == 3'b000, $sformatf("%s: VOTE_FLAGS %03b", what, flags[2:0]));
+      reg_read(RECOVERY_COUNTS, data);
+      $display("%s: RECOVERY_COUNTS %0d %0d %0d, VOTE_FLAGS %03b", what, data[9:0], data[19:10], data[29:20], flags[2:0]);
+      for (int other = 0; other < 3; other++)
+        if (other != copy)
+          check(data[10 * other +: 10] == 0, $sformatf("%s: copy %0d restored %0d times", what, other, data[10 * other +: 10]));
+
+      // a deferred upset lands three cycles into a walk, before the walk reaches words 4 to 7, so those are restored
+      // in that walk. Elsewhere the command may rewrite the bit before a walk finds it.
+      if (defer && word >= 4)
+        check(data[10 * copy +: 10] == 1, $sformatf("%s: copy %0d restored %0d times, expected once", what, copy,
+                                                    data[10 * copy +: 10]));
+      else
+        check(data[10 * copy +: 10] <= 1, $sformatf("%s: copy %0d restored %0d times, expected at most once", what,
+                                                    copy, data[10 * copy +: 10]));
+      reg_write(IRQ_STATUS, 32'(1) << IRQ_RECOVERY);
+    end
+
+    // end_run then finds every copy in step
+    step("no copy differs after the last round");
+    reg_write(RECOVERY_COUNTS, 0);
+    reg_write(VOTE_FLAGS, 0);
+    run_command(SCRUB, BLOCK, 2, 1000.0, RESULT_OK, "scrub after the rounds");
+  endtask
+
   // tables: single and double errors, writes to the same word, lookups beside SPI table traffic
   task automatic test_tables();
     logic [31:0] status;
@@ -1576,6 +1724,7 @@ module ssr_chip_tb;
       "errors":   watchdog_us = 8000.0;
       "resets":   watchdog_us = 8000.0;
       "tables":   watchdog_us = 6000.0;
+      "upset":    watchdog_us = 12000.0;
       default:    watchdog_us = 4000.0;
     endcase
     fork
@@ -1585,7 +1734,7 @@ module ssr_chip_tb;
       end
     join_none
     load_reference();
-    if (!(test inside {"smoke", "workload", "mbist", "tmr", "tables", "resets", "errors"}))
+    if (!(test inside {"smoke", "workload", "mbist", "tmr", "upset", "tables", "resets", "errors"}))
       give_up($sformatf("unknown test %s", test));
     chosen = 1;
   end
@@ -1620,6 +1769,14 @@ module ssr_chip_tb;
     wait (chosen);
     if (test == "tmr") begin
       test_tmr();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (chosen);
+    if (test == "upset") begin
+      test_upset();
       end_run();
     end
   end
