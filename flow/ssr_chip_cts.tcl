@@ -198,17 +198,19 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   lappend registers $pin
 }
 
-# Delay cells go in front of the pins while the gap that the script measures takes one: the largest whose
-# delay at the slow corner, with a light load, is at most the gap and 0.05 ns.
+# Delay cells go in front of the pins while one brings the gap that the script measures nearer to zero, each
+# time the one that leaves the smallest gap, by its delay at the slow corner with a light load. A buffer is the
+# finest step. Taking only cells that fit the gap left up to 0.2 ns of it open.
 proc delay_behind {pins name gap_script} {
   set index 0
   while {$index < 8} {
     set gap [uplevel 1 $gap_script]
     set cell ""
-    foreach {candidate delay} {sg13g2_dlygate4sd3_1 0.69 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.21} {
-      if {$delay <= $gap + 0.05} {
+    set left [expr {abs($gap)}]
+    foreach {candidate delay} {sg13g2_dlygate4sd3_1 0.69 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.21 sg13g2_buf_1 0.15} {
+      if {abs($gap - $delay) < $left} {
         set cell $candidate
-        break
+        set left [expr {abs($gap - $delay)}]
       }
     }
     if {$cell eq ""} break
