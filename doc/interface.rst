@@ -385,6 +385,10 @@ alone changes it without a new base layer.
      - 0x5353_5210
      - 1
      - 0
+   * - 1.2
+     - 0x5353_5220
+     - 2
+     - 0
 
 Host commands
 -------------

@@ -26,4 +26,6 @@ its output onto the net it must drive. The spare flops are already on the core c
 
 ``make eco ECO=NAME`` builds the copy, its netlist and the changed layout in ``build/eco``, and ``make eco-signoff
 ECO=NAME`` judges it with ``signoff/ssr_chip_eco.toml`` against the routed top that it starts from. The trial change
-``metal_revision_1`` sets bit 0 of the metal revision, so ``ID`` reads 0x5353_5211.
+``metal_revision_1`` sets bit 0 of the metal revision of release 1.1, so ``ID`` reads 0x5353_5211. It was made on
+release 1.1's routed top and runs at commit ``9778fe6``. Its patch does not apply to later RTL, and neither the build
+nor CI runs it.
