@@ -205,11 +205,15 @@ than ``TIMEOUT`` core cycles ends the operation with a timeout, and its chip ena
 
 A flash page holds eight sectors of 525 bytes and a marker byte at column 4,200. Each sector is 512 data bytes followed
 by 13 parity bytes of the BCH code. Data and parity bytes are stored inverted, so an erased page reads as zeros, which is
-a codeword. The marker byte is programmed as 00h and is not inverted. A page whose marker byte reads at least five ones is
-reported as erased. The code is the binary BCH code over GF(2^13) with primitive polynomial x^13 + x^4 + x^3 + x + 1,
-correcting eight bits per sector. The first bit on the bus (byte 0, bit 7) is the highest-order coefficient. Beyond eight
-errors a sector is detected as uncorrectable with high probability, not with certainty, and such a sector is left
-uncorrected.
+a codeword. The marker byte is programmed as 00h and is not inverted. The code is the binary BCH code over GF(2^13)
+with primitive polynomial x^13 + x^4 + x^3 + x + 1, correcting eight bits per sector. The first bit on the bus (byte 0,
+bit 7) is the highest-order coefficient. Beyond eight errors a sector is detected as uncorrectable with high
+probability, not with certainty, and such a sector is left uncorrected.
+
+A page whose marker byte reads at least five ones is reported as erased and counted in ``CODEC_FAILS[31:16]``. It is
+decoded like any other page, and its corrections are counted in ``CODEC_BITS``, so its buffer holds zeros unless a
+sector of it reads more than eight bits wrongly. Such a sector is left as read and counted as uncorrectable, but an
+erased page never sets result 6.
 
 Page ``p`` of a record, playback or scrub command that starts at logical block ``L`` is stored in logical block
 ``L + 2 * (p / 128) + (p mod 2)`` at page ``(p / 2) mod 64``. Even logical blocks are on channel 0 and odd ones on
@@ -440,7 +444,7 @@ For record, playback and scrub, ``L`` must be even, the count at least 1 and the
    * - 5
      - A die did not become ready. ``FAIL_BLOCK`` names the logical block.
    * - 6
-     - At least one sector was uncorrectable (the command went on)
+     - At least one sector of a page that is not erased was uncorrectable (the command went on)
    * - 7
      - A page was read that was never recorded
    * - 8

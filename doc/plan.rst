@@ -173,7 +173,8 @@ events, the page results and ``slot_ack``:
 use             entered on                                                left on
 =============== ========================================================= =======================================
 free            reset, completion acknowledged                            record claim, channel command
-filling         the record reaches this slot and the slot is free         4096th byte (full), record reset
+filling         the record reaches this slot and the slot is free         4096th byte (full), record reset, end of
+                                                                          the record command
 full            4096th record byte written (``slot_full`` rises)          PROGRAM naming the slot
 programming     PROGRAM command                                           program event
 reading         READ command                                              page result and read event both in
@@ -272,8 +273,9 @@ falls when a PROGRAM names the slot. ``rec_open`` is high while pages remain, an
 synchronizer. Bytes that reach the buffer side while no record is open are dropped, one ``rec_overrun_evt`` pulse
 each. The source therefore sends exactly the pages it announced.
 
-A new ``rec_go`` discards any record page that no PROGRAM has named. A record command that ends early leaves the
-window open until its pages have arrived, the record reset, or the next ``rec_go``.
+A new ``rec_go`` discards any record page that no PROGRAM has named. A record command that ends before its pages have
+arrived closes the window when ``busy`` falls. ``rec_open`` and ``rec_ready`` fall, the filling slot is freed, and bytes
+that still arrive are dropped, one ``rec_overrun_evt`` pulse each.
 
 Playback port
 ~~~~~~~~~~~~~
@@ -548,8 +550,8 @@ parity is r(x) = m(x) x^104 mod g(x), and its coefficient of x^103 is bit 7 of p
 On the flash every data and parity byte is inverted, on program and on read. An erased sector (all FFh) therefore reads
 as all zeros, which is a codeword. Column 4200 of a page, after the eight sectors, holds a marker byte that is
 programmed as 00h without inversion and lies outside the code. On a read the marker is taken raw, and the page is
-erased when at least five of its eight bits read 1. An erased page is reported as erased and is not corrected, and its
-buffer holds zeros.
+erased when at least five of its eight bits read 1. The sectors of an erased page are decoded like those of any other
+page, and only its completion differs (Page buffers, Completion).
 
 An error at position j (0 to 4199, the power of x) lies in byte 524 - floor(j / 8) of the sector, at bit j mod 8.
 
