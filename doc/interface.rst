@@ -27,7 +27,8 @@ All digital ports are 3.3 V pads. Inputs are ``sg13g2_IOPadIn``, outputs ``sg13g
    * - ``rst_n``
      - in
      - async
-     - Chip reset, active low, asserted asynchronously, released through synchronizers
+     - Chip reset, active low, asserted asynchronously, released through synchronizers. It must stay low for at
+       least 50 ns.
    * - ``spi_sck``
      - in
      - 
@@ -51,7 +52,8 @@ All digital ports are 3.3 V pads. Inputs are ``sg13g2_IOPadIn``, outputs ``sg13g
    * - ``rec_clk``
      - in
      - 
-     - Record clock, 50 MHz, asynchronous to ``clk``
+     - Record clock, 50 MHz, asynchronous to ``clk``. It may stop while no record command runs, and must run again
+       before the next one starts.
    * - ``rec_valid``
      - in
      - ``rec_clk``
@@ -195,9 +197,10 @@ Each channel has two dies on one bus with their own chip enables. The chip uses 
      - ``60h``, three row address cycles, ``D0h``, wait ready, ``70h`` and one status cycle.
 
 After ``rst_n`` is released, each sequencer sends ``FFh`` (reset) to both dies of its channel at once and waits for
-ready, as ONFI requires before any other command. Every operation first waits for ready, bounded by ``TIMEOUT``, so a
-die that is still busy after a channel reset is waited for. A cache read never crosses a block: on page 63 the next page
-is not started.
+ready, as ONFI requires before any other command. The ``WE#`` of that ``FFh`` falls five core cycles after the first
+clock edge that sees the release, so the 50 ns minimum of ``rst_n`` keeps tRHW (100 ns) after the ``RE#`` rise that the
+reset forces during a read. Every operation first waits for ready, bounded by ``TIMEOUT``, so a die that is still busy
+after a channel reset is waited for. A cache read never crosses a block: on page 63 the next page is not started.
 
 The column address is 0. The three row address cycles carry ``{block[10:0], page[5:0]}``, least significant byte first.
 The die is selected by its chip enable. Status bit 0 set means the program or erase failed. A die that stays busy longer
@@ -244,7 +247,9 @@ reads return zero. A frame must not overlap the release of ``rst_n``.
 Registers
 ---------
 
-Unlisted addresses read zero and ignore writes. RW1C bits are cleared by writing 1. All counters saturate.
+Unlisted addresses read zero and ignore writes. Bits outside a register's fields read 0, and so do the write-only
+registers ``TABLE_CONTROL``, ``INJECT_STATE`` and ``MBIST_CONTROL``. A write keeps only the fields, except in
+``TABLE_DATA_HI``, which keeps all 32 bits written. RW1C bits are cleared by writing 1. All counters saturate.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +270,11 @@ Unlisted addresses read zero and ignore writes. RW1C bits are cleared by writing
    * - 0x02
      - ``STATUS``
      - RO
-     - [0] busy, [1] idle, [2] MBIST busy, [3] table access busy, [7:4] result of the last command, [31:16] pages done
+     - [0] busy, [1] idle, [2] MBIST busy, [3] table engine busy (a controller request, a rebase, a format or an SPI
+       access), [7:4] result of the last command, [31:16] pages done by the running or last command. A record counts
+       the pages programmed, a playback the pages played and a scrub the pages read. Erase and format count none. A
+       page that times out or is aborted is not counted, nor a page that completes after a program failure in its
+       block.
    * - 0x03
      - ``IRQ_STATUS``
      - RW1C
@@ -278,7 +287,9 @@ Unlisted addresses read zero and ignore writes. RW1C bits are cleared by writing
    * - 0x05
      - ``TIMEOUT``
      - RW
-     - [31:0] longest busy time of a flash operation in core cycles. Reset value 0x0020_0000.
+     - [31:0] limit of each wait for R/B# in core cycles. The count is loaded when the wait starts, and the operation
+       times out when it has run out with R/B# still low, so with 0 a wait that finds the die busy times out at once.
+       Reset value 0x0020_0000.
    * - 0x08
      - ``COMMAND``
      - RW
@@ -474,7 +485,7 @@ block ``p`` is in word ``p / 4`` (state macro ``p / 4096``), entry ``p mod 4``. 
    * - State word data
      - [13:0] entry 0, [27:14] entry 1, [41:28] entry 2, [55:42] entry 3, [56] formatted
    * - Map entry
-     - [27] valid, [26:20] pages written, [19:13] zero, [12:0] physical block
+     - [27] valid, [26:20] pages written, [19:13] zero, [12:0] physical block. An invalid entry is written as zero.
    * - State entry
      - [13:12] state (0 free, 1 in use, 2 bad, 3 treated as bad), [11:0] erase count above the base
    * - Stored word
@@ -482,12 +493,14 @@ block ``p`` is in word ``p / 4`` (state macro ``p / 4096``), entry ``p mod 4``. 
        Hamming check bits, each the even parity of the positions whose index has that bit set. Data bits 0 to 56 fill the
        other positions in ascending order.
 
-A word read with its formatted bit clear is reported as unformatted. A word found with one bit in error is written back
-corrected. A read-modify-write that finds two bits in error writes nothing, fails the request and latches the address
-in ``TABLE_ERROR``.
+A word read with its formatted bit clear is reported as unformatted. A word that a controller request finds with one
+bit in error is written back corrected and counted in ``TABLE_COUNTS``. A read-modify-write that finds two bits in
+error writes nothing, fails the request and latches the address in ``TABLE_ERROR``.
 
 Table access over SPI (``TABLE_CONTROL``) and MBIST are refused unless the controllers are idle, so they never meet a
-controller request in the tables. A refused access sets ``TABLE_STATUS`` bit 2 and ``IRQ_STATUS`` bit 7.
+controller request in the tables. Operation 0 returns the stored word with its flags in ``TABLE_STATUS`` and changes
+no word and no count. A refused access sets ``TABLE_STATUS`` bit 2 and ``IRQ_STATUS`` bit 7, leaves the other bits of
+``TABLE_STATUS`` as the last admitted access left them, and raises no ``IRQ_STATUS`` bit 2.
 
 Triple voting and recovery
 --------------------------
@@ -504,10 +517,11 @@ MBIST
 -----
 
 ``MBIST_CONTROL`` starts March C- on all ten SRAM macros at once. The start is accepted only while ``CONTROL`` bits 4:0
-are all 1 and the controllers are idle, and is refused otherwise (``MBIST_STATUS`` bit 2, ``IRQ_STATUS`` bit 7). The run
-takes about 10,300 core cycles. At the end ``MBIST_STATUS`` shows done and one fail bit per macro, and ``IRQ_STATUS`` bit
-1 is set. MBIST overwrites the tables and page buffers, and every table word then reads as unformatted until the next
-format.
+are all 1 and the controllers are idle, and is refused otherwise (``MBIST_STATUS`` bit 2, ``IRQ_STATUS`` bit 7). At the
+end ``MBIST_STATUS`` shows done and one fail bit per macro, and ``IRQ_STATUS`` bit 1 is set. The run takes 10,249 core
+cycles, to within one, from the end of the ``MBIST_CONTROL`` write frame to the rise of ``irq`` for ``IRQ_STATUS`` bit
+1, where the frame ends as ``spi_cs_n`` rises 100 ns after the 40th rising edge of ``spi_sck``. MBIST overwrites the
+tables and page buffers, and every table word then reads as unformatted until the next format.
 
 Resets
 ------
@@ -521,17 +535,20 @@ Resets
      - Every register of the chip. The flash chip enables go high, ``rec_ready``, ``pb_valid`` and ``irq`` go low, and
        ``pb_clk`` stops until release. SRAM contents are kept.
    * - Record (``CONTROL`` bit 0)
-     - Empties the record FIFO on both clock sides and drops the page being filled. ``rec_ready`` is 0 while it is held.
-       A running record command ends with result 9.
+     - Empties the record FIFO on both clock sides and drops the page being filled. Pages received but not yet
+       programmed may be dropped too and are not counted in pages done. ``rec_ready`` is 0 while it is held. A running
+       record command ends with result 9 if the reset cuts a page.
    * - Playback (bit 1)
      - Stops ``pb_clk`` and the playback output at once. Pages waiting for playback are dropped, and a running playback
-       ends with result 9.
+       ends with result 9 if the reset cuts a page or an operation of it.
    * - Channel 0 or 1 (bits 2, 3)
      - The channel's sequencer returns to idle at once. A strobe that is low rises, and the chip enables follow one
-       cycle later, so the flash sees its hold times. Queued and running operations end as aborted, and the command that
-       used them ends with result 9.
+       cycle later, so the flash sees its hold times. Queued and running operations end as aborted, and a running
+       command ends with result 9 if the reset cuts a page or an operation of it.
    * - Codec (bit 4)
-     - Clears the decoder. Pages being corrected end as uncorrectable and aborted, and the command ends with result 9.
+     - Clears the decoder. A page whose correction it cuts, or that is read while it is held, keeps each sector as
+       read, corrected or partly corrected, and a playback still plays it. Such a page sets no result 6 and is not
+       counted in pages done, and the command ends with result 9.
 
 A unit held in soft reset accepts no transfer, and takes work again in the first core cycle after its bit is cleared.
 The record clock domain is reset by ``rst_n`` and by the record reset alone. A command that does not use a unit held in

@@ -295,7 +295,8 @@ byte is sent per ``pb_clk`` period, and ``pb_valid`` is low in a period without 
 
 Pages are played in the order of their READ commands with play set. When both channels issue such a command in the
 same cycle, the two are consecutive pages, and the channel 1 page goes first when the two commands name different
-buffers (slots 1 and 2, or 3 and 0). A play read that times out or is aborted leaves the order without being played.
+buffers (slots 1 and 2, or 3 and 0). A play read that times out, or that a channel or playback reset aborts, leaves the
+order without being played. A play read that the codec reset aborts is played as the decoder left it.
 
 Resets
 ~~~~~~
@@ -318,10 +319,13 @@ reset           effect                                                      slot
                 data are dropped                                             no sequencer event yet, and every command
                                                                              issued during the reset, completes at once
                                                                              with ``slot_abort``
-``srst_codec``  the correction stops and drops its sector results           every read still waiting for its page result
-                                                                             is settled uncorrectable (``slot_uncorr``,
-                                                                             ``slot_maxerr`` 0) and completes at its read
-                                                                             event, or at once if that has arrived
+``srst_codec``  the correction stops and drops its sector results           every read still waiting for its page result,
+                                                                             and every read issued during the reset, is
+                                                                             settled uncorrectable and aborted
+                                                                             (``slot_uncorr``, ``slot_abort``,
+                                                                             ``slot_maxerr`` 0). A scrub read completes
+                                                                             at its read event, or at once if that has
+                                                                             arrived, and a play read once it is played.
 =============== =========================================================== ==============================================
 
 Only the next page of an interrupted record is reported, because the controllers end the record command at its
@@ -1010,8 +1014,8 @@ A failed erase marks the block bad, with its count kept, and the slot is
 allocated again. A failed program marks the block bad, writes the map entry
 invalid, sets ``fail_lblock`` and stops the command with RESULT_PROGRAM_FAIL.
 A later page of the same block that was already sent and succeeds leaves the
-map entry invalid. Bad entries (state 2 or 3) are never allocated and never
-trigger a rebase.
+map entry invalid and is not counted in ``pages_done``. Bad entries (state 2
+or 3) are never allocated and never trigger a rebase.
 
 Rebase
 ~~~~~~
@@ -1213,7 +1217,8 @@ the DQ inputs are held off the read capture registers. ``scan_out`` pads are gat
 MBIST runs March C- (10N) on all ten macros at once. The controller sits in band D, and each macro has a collar beside
 its pins that expands a narrow bus into the BIST port and compares the wrapper's output register. The 512-word macros
 skip the upper half of each element. Each collar keeps ``A_MEN`` and ``A_BIST_MEN`` low in the cycle before and after
-``A_BIST_EN`` changes, as the macro's datasheet requires. The run takes about 10 x 1,024 cycles plus a few per element.
+``A_BIST_EN`` changes, as the macro's datasheet requires. The run takes 10 x 1,024 cycles plus a few per element, and
+the interface document gives its count (MBIST).
 
 Spare cells and revision
 ------------------------
