@@ -318,7 +318,7 @@ registers ``TABLE_CONTROL``, ``INJECT_STATE`` and ``MBIST_CONTROL``. A write kee
    * - 0x10
      - ``TABLE_ADDR``
      - RW
-     - [9:0] row, [12:10] macro (0 to 3 map, 4 and 5 state)
+     - [9:0] row, [12:10] macro (0 to 3 map, 4 and 5 state). Macros 6 and 7 are reserved and must not be used.
    * - 0x11
      - ``TABLE_DATA_LO``
      - RW
@@ -331,7 +331,7 @@ registers ``TABLE_CONTROL``, ``INJECT_STATE`` and ``MBIST_CONTROL``. A write kee
      - ``TABLE_CONTROL``
      - W
      - [1:0] operation: 0 read the stored word, 1 write 57 data bits with fresh check bits, 2 invert stored bit [13:8].
-       A write starts the access.
+       Operation 3 is reserved and must not be used. A write starts the access.
    * - 0x14
      - ``TABLE_STATUS``
      - RO
@@ -348,7 +348,7 @@ registers ``TABLE_CONTROL``, ``INJECT_STATE`` and ``MBIST_CONTROL``. A write kee
      - ``INJECT_STATE``
      - W
      - [1:0] copy, [4:2] state word, [9:5] bit, [10] defer. Inverts that state bit of that controller copy at once, or with
-       [10] set three cycles after the next checkpoint walk starts.
+       [10] set three cycles after the next checkpoint walk starts. Copy 3 changes nothing.
    * - 0x19
      - ``RECOVERY_COUNTS``
      - RO
@@ -453,7 +453,8 @@ For record, playback and scrub, ``L`` must be even, the count at least 1 and the
    * - 4
      - No free block was left on a channel
    * - 5
-     - A die did not become ready. ``FAIL_BLOCK`` names the logical block.
+     - A die did not become ready. ``FAIL_BLOCK`` names the logical block. An erase that times out leaves its block free
+       with its count and the logical block unmapped.
    * - 6
      - At least one sector of a page that is not erased was uncorrectable (the command went on)
    * - 7
@@ -519,9 +520,9 @@ MBIST
 ``MBIST_CONTROL`` starts March C- on all ten SRAM macros at once. The start is accepted only while ``CONTROL`` bits 4:0
 are all 1 and the controllers are idle, and is refused otherwise (``MBIST_STATUS`` bit 2, ``IRQ_STATUS`` bit 7). At the
 end ``MBIST_STATUS`` shows done and one fail bit per macro, and ``IRQ_STATUS`` bit 1 is set. The run takes 10,249 core
-cycles, to within one, from the end of the ``MBIST_CONTROL`` write frame to the rise of ``irq`` for ``IRQ_STATUS`` bit
-1, where the frame ends as ``spi_cs_n`` rises 100 ns after the 40th rising edge of ``spi_sck``. MBIST overwrites the
-tables and page buffers, and every table word then reads as unformatted until the next format.
+cycles, to within one, from the rise of ``spi_cs_n`` that ends the ``MBIST_CONTROL`` write to the rise of ``irq`` for
+``IRQ_STATUS`` bit 1. MBIST overwrites the tables and page buffers, and every table word then reads as unformatted until
+the next format.
 
 Resets
 ------
