@@ -60,7 +60,7 @@ Serious
      - Two flipped bits in one map entry, then a write to the other entry of the word, re-encode the word and hide the
        corruption. A bad block becomes allocatable.
      - A read-modify-write that finds a double error writes nothing, fails and latches the address. Single errors found
-       by any read are written back corrected.
+       by a controller request are written back corrected.
      - ``tables``: single and double errors injected over SPI, then a write to the same word.
    * - R8
      - An MBIST start while the engine reads a macro breaks the datasheet rule around ``A_BIST_EN``. March data replace a
