@@ -173,7 +173,8 @@ events, the page results and ``slot_ack``:
 use             entered on                                                left on
 =============== ========================================================= =======================================
 free            reset, completion acknowledged                            record claim, channel command
-filling         the record reaches this slot and the slot is free         4096th byte (full), record reset
+filling         the record reaches this slot and the slot is free         4096th byte (full), record reset, end of
+                                                                          the record command
 full            4096th record byte written (``slot_full`` rises)          PROGRAM naming the slot
 programming     PROGRAM command                                           program event
 reading         READ command                                              page result and read event both in
@@ -272,8 +273,9 @@ falls when a PROGRAM names the slot. ``rec_open`` is high while pages remain, an
 synchronizer. Bytes that reach the buffer side while no record is open are dropped, one ``rec_overrun_evt`` pulse
 each. The source therefore sends exactly the pages it announced.
 
-A new ``rec_go`` discards any record page that no PROGRAM has named. A record command that ends early leaves the
-window open until its pages have arrived, the record reset, or the next ``rec_go``.
+A new ``rec_go`` discards any record page that no PROGRAM has named. A record command that ends before its pages have
+arrived closes the window when ``busy`` falls. ``rec_open`` and ``rec_ready`` fall, the filling slot is freed, and bytes
+that still arrive are dropped, one ``rec_overrun_evt`` pulse each.
 
 Playback port
 ~~~~~~~~~~~~~
@@ -293,7 +295,8 @@ byte is sent per ``pb_clk`` period, and ``pb_valid`` is low in a period without 
 
 Pages are played in the order of their READ commands with play set. When both channels issue such a command in the
 same cycle, the two are consecutive pages, and the channel 1 page goes first when the two commands name different
-buffers (slots 1 and 2, or 3 and 0). A play read that times out or is aborted leaves the order without being played.
+buffers (slots 1 and 2, or 3 and 0). A play read that times out, or that a channel or playback reset aborts, leaves the
+order without being played. A play read that the codec reset aborts is played as the decoder left it.
 
 Resets
 ~~~~~~
@@ -316,10 +319,13 @@ reset           effect                                                      slot
                 data are dropped                                             no sequencer event yet, and every command
                                                                              issued during the reset, completes at once
                                                                              with ``slot_abort``
-``srst_codec``  the correction stops and drops its sector results           every read still waiting for its page result
-                                                                             is settled uncorrectable (``slot_uncorr``,
-                                                                             ``slot_maxerr`` 0) and completes at its read
-                                                                             event, or at once if that has arrived
+``srst_codec``  the correction stops and drops its sector results           every read still waiting for its page result,
+                                                                             and every read issued during the reset, is
+                                                                             settled uncorrectable and aborted
+                                                                             (``slot_uncorr``, ``slot_abort``,
+                                                                             ``slot_maxerr`` 0). A scrub read completes
+                                                                             at its read event, or at once if that has
+                                                                             arrived, and a play read once it is played.
 =============== =========================================================== ==============================================
 
 Only the next page of an interrupted record is reported, because the controllers end the record command at its
@@ -548,8 +554,8 @@ parity is r(x) = m(x) x^104 mod g(x), and its coefficient of x^103 is bit 7 of p
 On the flash every data and parity byte is inverted, on program and on read. An erased sector (all FFh) therefore reads
 as all zeros, which is a codeword. Column 4200 of a page, after the eight sectors, holds a marker byte that is
 programmed as 00h without inversion and lies outside the code. On a read the marker is taken raw, and the page is
-erased when at least five of its eight bits read 1. An erased page is reported as erased and is not corrected, and its
-buffer holds zeros.
+erased when at least five of its eight bits read 1. The sectors of an erased page are decoded like those of any other
+page, and only its completion differs (Page buffers, Completion).
 
 An error at position j (0 to 4199, the power of x) lies in byte 524 - floor(j / 8) of the sector, at bit j mod 8.
 
@@ -1008,8 +1014,8 @@ A failed erase marks the block bad, with its count kept, and the slot is
 allocated again. A failed program marks the block bad, writes the map entry
 invalid, sets ``fail_lblock`` and stops the command with RESULT_PROGRAM_FAIL.
 A later page of the same block that was already sent and succeeds leaves the
-map entry invalid. Bad entries (state 2 or 3) are never allocated and never
-trigger a rebase.
+map entry invalid and is not counted in ``pages_done``. Bad entries (state 2
+or 3) are never allocated and never trigger a rebase.
 
 Rebase
 ~~~~~~
@@ -1219,7 +1225,8 @@ the DQ inputs are held off the read capture registers. ``scan_out`` pads are gat
 MBIST runs March C- (10N) on all ten macros at once. The controller sits in band D, and each macro has a collar beside
 its pins that expands a narrow bus into the BIST port and compares the wrapper's output register. The 512-word macros
 skip the upper half of each element. Each collar keeps ``A_MEN`` and ``A_BIST_MEN`` low in the cycle before and after
-``A_BIST_EN`` changes, as the macro's datasheet requires. The run takes about 10 x 1,024 cycles plus a few per element.
+``A_BIST_EN`` changes, as the macro's datasheet requires. The run takes 10 x 1,024 cycles plus a few per element, and
+the interface document gives its count (MBIST).
 
 Spare cells and revision
 ------------------------
