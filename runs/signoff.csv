@@ -24,7 +24,7 @@ ssr_chip,hold_slack_ns,0.127756
 ssr_chip,max_delays_ns,10
 ssr_chip,multicycles,3
 ssr_chip,period_ns,10
-ssr_chip,power_mw,66.2159
+ssr_chip,power_mw,74.1945
 ssr_chip,setup_slack_ns,0.638884
 ssr_chip,synth_cells,29511
 ssr_chip,timed_endpoints,43481
