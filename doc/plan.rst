@@ -1218,7 +1218,8 @@ Test
 Three chains are balanced to within one flop. Chain 0 runs through ``u_ftl0``, chain 1 through ``u_ftl1`` and chain 2
 through ``u_ftl2``, whose flops form one segment between the partition's own ``scan_in`` and ``scan_out`` ports. Each
 chain also takes a third of the top's flops. Flops are swapped after the floorplan and stitched by location after the
-first global placement, with a lockup latch where a chain crosses between clock trees. No chain ends on a synchronizer's
+first global placement, with a lockup latch where a chain crosses between clock trees. A flop on an inverted clock has
+a lockup latch ahead of it and none after it, so that it is one stage of the chain. No chain ends on a synchronizer's
 first stage. While ``test_mode`` is 1 every flash chip enable is high, every ``WP#`` low, the DQ drivers are off and
 the DQ inputs are held off the read capture registers. ``scan_out`` pads are gated by ``test_mode``.
 
