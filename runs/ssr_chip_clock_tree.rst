@@ -101,3 +101,25 @@ With the platform's old via resistance the extracted gated branch meets the targ
 setup, hold and flat timing hold in every mode with these arrivals. Both misses stay open as listed misses of release
 1.1. A finer last delay step for the gated branch and a rebalance of the partition pins on routed parasitics are the
 fixes, and neither was tried in this release.
+
+Release 1.2
+-----------
+
+The figures are those of release 1.2's release run (``fe7c48e``). The first layout of release 1.2's changes missed seven targets of the routed check: the SRAMs stood 0.903 to 0.994 ns
+ahead of their registers, six of them more than 0.15 ns short of 1.10, and the MBIST gated registers 0.174 ns early.
+At the tree stage the SRAMs stood 0.664 ns ahead before the delay, a 0.33 ns cell brought them to 0.985 ns, and no
+cell fitted the 0.115 ns left. The stage now takes, at each step, the cell that leaves the smallest gap, with a single
+buffer (about 0.15 ns) as the finest step, and stops when no cell narrows it. The tree stage then put the SRAMs
+1.071 ns ahead and the gated registers 6 ps early, and the routed check passes every target:
+
+============================================  =================  ================
+Item                                          Slow               Fast
+============================================  =================  ================
+MBIST gated registers (52), off the mean      -0.088 ns           -0.103 ns
+``u_ftl0``, ``u_ftl1``, ``u_ftl2``            +0.037 to +0.070             +0.056 to +0.057
+Port registers (85), widest from the mean     -0.069 ns            -0.023 ns
+SRAM advance over their I/O registers         1.001 to 1.059 ns
+============================================  =================  ================
+
+``u_ftl1``, 0.199 ns late in release 1.1, now stands within 0.07 ns. The layout around it changed with its clear
+strips, and no other cause was looked for.

@@ -102,6 +102,30 @@ corner, where the pads' delay tables end at 10 pF. The specification's board loa
 have to be reconciled, so this stands in ``signoff/pending``. The sign-off run before the last fixes had
 shift hold at -2.76 ns and two, then 21, pins over their slew limit.
 
+Clear strips of every copy (release 1.2)
+----------------------------------------
+
+Up to release 1.1 only ``u_ftl0`` had its own strips. A variable of the floorplan's partition loop shared its name with
+the core's west and east edges, so ``u_ftl1``'s north and south strips stood west of it in band D (x 1,053 to
+1,750 um) and ``u_ftl2``'s stretched from x 1,053 um to 50 um short of it, over the state macros' row band. The
+strips of the table above were therefore judged on that layout. In release 1.2 every copy has its own, which frees
+the wrong strips' area to logic and closes ``u_ftl1``'s and ``u_ftl2``'s pin edges to it. The same flow settings
+route the new layout with less overflow and wire:
+
+==============================================  ======================  ======================
+Item                                            Release 1.1             Release 1.2
+==============================================  ======================  ======================
+First global route, edges short of tracks       17,055                  16,493
+Global route overflow, gcell edges              19 (26 tracks)          10 (11 tracks)
+Global route wire                               6.73 m                  6.51 m
+Detailed route wire, vias                       5.70 m, 335,962         5.47 m, 336,116
+Router markers                                  0                       0
+==============================================  ======================  ======================
+
+Both columns come from builds on the same machine: release 1.1 rebuilt from ``9778fe6``, release 1.2 in the release
+run of ``fe7c48e`` (run record *Release 1.2*). The overflow left is 11 tracks over on ten edges of Metal2 and Metal3,
+and detailed routing ends with no marker.
+
 GDS
 ---
 
