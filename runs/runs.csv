@@ -115,3 +115,12 @@ release_ff99800,ssr_chip,flat timing,func,0.774,0.000,0.106,,,,,,release_1_1.rst
 release_ff99800,ssr_chip,flat timing,mbist,0.774,0.000,0.106,,,,,,release_1_1.rst
 release_ff99800,ssr_chip,flat timing,shift,0.969,0.000,0.106,,,,,,release_1_1.rst
 eco_fc02200,ssr_chip,metal-only ECO,func,0.742,0.000,0.118,,0,,42238,55.5,eco_trial.rst
+trial_ee74637,ssr_chip,global route,func,,,,7,0,,,,release_1_2_fixes.rst
+release_fe7c48e,ftl_ctrl,release sign-off,func,0.578,0.000,0.071,,0,61481,3888,60.6,release_1_2.rst
+release_fe7c48e,ftl_ctrl,release sign-off,shift,9.578,0.000,0.071,,0,61481,3888,60.6,release_1_2.rst
+release_fe7c48e,ssr_chip,release sign-off,func,0.639,0.000,0.128,10,0,,42742,55.5,release_1_2.rst
+release_fe7c48e,ssr_chip,release sign-off,mbist,0.639,0.000,0.128,10,0,,42742,55.5,release_1_2.rst
+release_fe7c48e,ssr_chip,release sign-off,shift,0.977,0.000,0.128,10,0,,42742,55.5,release_1_2.rst
+release_fe7c48e,ssr_chip,flat timing,func,0.752,0.000,0.113,,,,,,release_1_2.rst
+release_fe7c48e,ssr_chip,flat timing,mbist,0.752,0.000,0.113,,,,,,release_1_2.rst
+release_fe7c48e,ssr_chip,flat timing,shift,0.974,0.000,0.113,,,,,,release_1_2.rst
