@@ -285,25 +285,25 @@ The figures below come from *Seedeater-SSR*, Status, and name the run and commit
      - Result
      - Run (commit)
    * - ``ftl_ctrl`` at the release bars
-     - SIGNOFF PASS, 28 checks
-     - ``make signoff RELEASE=1`` on a clean checkout of ``ff99800`` (release 1.1)
+     - SIGNOFF PASS, 27 checks (lock N/A in the clone, passed in the working checkout)
+     - ``make signoff RELEASE=1`` on a clean checkout of ``fe7c48e`` (release 1.2)
    * - ``ssr_chip`` at the release bars
-     - SIGNOFF FAIL on electrical alone (the DQ load), 30 checks passed
+     - SIGNOFF FAIL on electrical alone (the DQ load), 29 checks passed
      - the same run
    * - Setup, slow corner, every mode
-     - top +0.742 ns (func and mbist) and +0.974 ns (shift), ``ftl_ctrl`` +0.578 ns (func) and +9.578 ns (shift)
+     - top +0.639 ns (func and mbist) and +0.977 ns (shift), ``ftl_ctrl`` +0.578 ns (func) and +9.578 ns (shift)
      - the same run, run record *Sign-off reports by level and mode*
    * - Hold, fast and slow corners, every mode
-     - top +0.118 ns fast and +0.253 ns slow, ``ftl_ctrl`` +0.071 ns fast and +0.273 ns slow
+     - top +0.128 ns fast and +0.370 ns slow, ``ftl_ctrl`` +0.071 ns fast and +0.273 ns slow
      - the same run and record
    * - Flat timing, every mode
-     - setup +0.774 ns (+0.969 ns in shift), hold +0.106 ns
+     - setup +0.752 ns (+0.974 ns in shift), hold +0.113 ns
      - the same run
    * - Power, typical corner
-     - 73.6 mW on the functional workload, 112.1 mW over the clean MBIST run (estimates)
+     - 74.2 mW on the functional workload, 112.5 mW over the clean MBIST run (estimates)
      - the same run and record
    * - Static IR drop
-     - VDD 0.169%, VSS 0.197% on the functional workload; VDD 0.397%, VSS 0.555% over MBIST; ``ftl_ctrl`` 0.018%
+     - VDD 0.185%, VSS 0.199% on the functional workload; VDD 0.393%, VSS 0.554% over MBIST; ``ftl_ctrl`` 0.018%
        (estimates)
      - the same run and record
    * - MBIST
@@ -322,19 +322,12 @@ These items are open.
   pad, so no signal wire uses TopMetal2, but the bond pads themselves are on that layer.
 - The kit's extra rules marked 23 minimum-area pieces in release 1.0, where the deck cuts the partitions' wiring at
   their outlines. Sign-off does not count them, since they lie inside copies that passed on their own, and a release
-  of a design of this size leaves the extra rules out. They were not run on release 1.1 (run record *ssr_chip
-  sign-off*).
-- Scan chain 2 shifts one stage longer than its 2,302 flops in release 1.1, because its inverted-clock flop now follows
-  the lockup latch behind ``u_ftl2``'s segment. In the shift simulation of the routed netlist its walking one leaves
-  after 2,303 shifts, and the scan output is unknown in the shift before (run record *Release 1.1*).
-- The routed clock tree misses two of the project's own targets in release 1.1: the MBIST gated registers arrive
-  0.190 ns before the mean of ``clk`` and ``u_ftl1``'s registers 0.199 ns after it, against 0.15 ns (run record
-  *ssr_chip clock tree*).
+  of a design of this size leaves the extra rules out. They were not run on releases 1.1 and 1.2 (run record
+  *ssr_chip sign-off*).
 - Mutation testing of the chip leaves survivors, each listed with the reason that it survives in *Testbench of
   ssr_chip*, Mutation testing. The reasons rest on reading the RTL, not on a proof.
-- The chip bench's eight runs took 17.5 s in the release run of 1.1, 32.3 s in that of 1.0 and 22.7 to 30.7 s in
-  earlier whole sign-off runs, against their budget of 40 s, so their margin depends on the machine and its load (run
-  records *Release 1.1* and *Release 1.0*).
+- The chip bench's nine runs took 44 s in a sign-off bench check of release 1.2's RTL, over their budget of 40 s,
+  which sign-off notes and does not fail; their time depends on the machine and its load (*Testbench of ssr_chip*).
 - The MBIST runs are zero-delay simulations with behavioural SRAM models that plant one stuck cell in two of the ten
   macros, and the bench's cycle figures hold to one cycle (run record *ssr_chip MBIST simulation*).
 - The partition's Liberty views, by which sign-off times the top, agree with flat timing within 50 ps at every compared
