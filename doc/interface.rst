@@ -273,8 +273,8 @@ registers ``TABLE_CONTROL``, ``INJECT_STATE`` and ``MBIST_CONTROL``. A write kee
      - [0] busy, [1] idle, [2] MBIST busy, [3] table engine busy (a controller request, a rebase, a format or an SPI
        access), [7:4] result of the last command, [31:16] pages done by the running or last command. A record counts
        the pages programmed, a playback the pages played and a scrub the pages read. Erase and format count none. A
-       page that times out or is aborted is not counted, nor a page that completes after a program failure in its
-       block.
+       page that times out or is aborted is not counted, nor a later page of a block in which a page failed, timed
+       out or was aborted.
    * - 0x03
      - ``IRQ_STATUS``
      - RW1C
@@ -458,7 +458,8 @@ For record, playback and scrub, ``L`` must be even, the count at least 1 and the
      - No free block was left on a channel
    * - 5
      - A die did not become ready. ``FAIL_BLOCK`` names the logical block. An erase that times out leaves its block free
-       with its count and the logical block unmapped.
+       with its count and the logical block unmapped. A program that times out leaves its block in use and the map entry
+       with the pages written before it, and a later page of that block is not added.
    * - 6
      - At least one sector of a page that is not erased was uncorrectable (the command went on)
    * - 7

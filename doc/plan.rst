@@ -975,7 +975,8 @@ consumed, so both channels stream at once.
   channel's previous page. It waits while that page's block is still being
   allocated or erased.
 * Record completion. A successful program writes the map entry with pages
-  written = page + 1 and counts the page in ``pages_done``.
+  written = page + 1 and counts the page in ``pages_done``, unless an earlier
+  page of its block was lost (see Bad blocks).
 * Playback and scrub. The map entry is looked up. It must be valid with the
   page below its pages written, else the command stops with
   RESULT_NOT_MAPPED. A read is sent with ``ch_play`` set for playback.
@@ -1013,9 +1014,13 @@ Bad blocks
 A failed erase marks the block bad, with its count kept, and the slot is
 allocated again. A failed program marks the block bad, writes the map entry
 invalid, sets ``fail_lblock`` and stops the command with RESULT_PROGRAM_FAIL.
-A later page of the same block that was already sent and succeeds leaves the
-map entry invalid and is not counted in ``pages_done``. Bad entries (state 2
-or 3) are never allocated and never trigger a rebase.
+A program that times out leaves the block used and the map entry with the
+pages written before it. A completion that fails, times out or is aborted
+sets its slot's bit in ``slot_lost``. A later page of the same block, on the
+channel's other slot, that was already sent and succeeds then leaves the map
+entry as it is and is not counted in ``pages_done``, whatever stopped the
+command first. ``slot_lost`` is cleared when the command ends. Bad entries
+(state 2 or 3) are never allocated and never trigger a rebase.
 
 Rebase
 ~~~~~~
@@ -1087,7 +1092,7 @@ upset shares the read multiplexer of the state port, so in that cycle
 ``state_word`` shows word ``inj_word``, any change the controller makes to that
 word in the same cycle is lost, and a load in the same cycle wins.
 
-The state is 212 bits in eight words. Bits not listed read as 0 and ignore
+The state is 216 bits in eight words. Bits not listed read as 0 and ignore
 loads.
 
 ====  ======  ==================  ==============================================================
@@ -1114,6 +1119,8 @@ Word  Bits    Field               Content
                                   2 erase, 3 waiting for allocation)
 3     16:13   worst_errors        output ``worst_errors``
 3     12:0    worst_lblock        output ``worst_lblock``
+4     27:24   slot_lost           one bit a slot, slot 3 highest, set when a page of the slot's
+                                  block failed, timed out or was aborted in this command
 4     23:12   slot 1 block        {die, block} of slot 1 (the channel is the slot's)
 4     11:0    slot 0 block        {die, block} of slot 0
 5     23:12   slot 3 block        {die, block} of slot 3

@@ -93,7 +93,8 @@ module ftl_ctrl
   // 3     24:17   slot_state      two bits a slot, slot 3 highest
   // 3     16:13   worst_errors
   // 3     12:0    worst_lblock
-  // 4     31:24   zero
+  // 4     31:28   zero
+  // 4     27:24   slot_lost       slots whose page of their block was not confirmed written
   // 4     23:12   block of slot 1 {die, block}
   // 4     11:0    block of slot 0
   // 5     31:24   zero
@@ -152,7 +153,8 @@ module ftl_ctrl
     logic [11:0]      alloc_index;
     logic [7:0]       zero5;
     logic [1:0][11:0] block_high;
-    logic [7:0]       zero4;
+    logic [3:0]       zero4;
+    logic [3:0]       slot_lost;
     logic [1:0][11:0] block_low;
     logic             zero3;
     logic [1:0]       alloc_slot;
@@ -247,6 +249,7 @@ module ftl_ctrl
   logic [1:0]      alloc_pick;
   logic [1:0]      issue_slot;
   logic [1:0]      partner_slot;
+  logic [1:0]      partner_slot_done;
   logic [5:0]      issue_lpage;
   logic            issue_ready;
   logic            pages_left;
@@ -320,6 +323,7 @@ module ftl_ctrl
   assign alloc_pick = lowest(waiting_alloc[2:0]);
   assign issue_slot = state_q.next_page[1:0];
   assign partner_slot = issue_slot ^ 2'd2;
+  assign partner_slot_done = job_slot_q ^ 2'd2;
   assign issue_lpage = state_q.next_page[6:1];
   assign pages_left = (state_q.next_page != state_q.count);
   assign end_ready = !(|in_flight) && (state_q.ending || (!pages_left && !(|waiting_alloc)));
@@ -526,11 +530,13 @@ module ftl_ctrl
               if (abort_q[job_slot_q]) begin
                 stop = 1'b1;
                 stop_code = RESULT_ABORTED;
+                next.slot_lost[job_slot_q] = 1'b1;
                 finish = 1'b1;
               end else if (timeout_q[job_slot_q]) begin
                 stop = 1'b1;
                 stop_code = RESULT_TIMEOUT;
                 next.fail_lblock = lblock_sum[12:0];
+                next.slot_lost[job_slot_q] = 1'b1;
                 finish = 1'b1;
               end else if (state_q.op != HOST_RECORD) begin
                 if (uncorr_q[job_slot_q] && state_q.outcome == RESULT_OK) begin
@@ -554,12 +560,13 @@ module ftl_ctrl
                 end
               end else if (fail_q[job_slot_q]) begin
                 job_d = JOB_PROGRAM_BAD;
+                next.slot_lost[job_slot_q] = 1'b1;
                 request = 1'b1;
                 request_table = TABLE_STATE;
                 request_index = {job_slot_q[0], blocks[job_slot_q]};
                 step_d = STEP_STATE_READ;
-              end else if (state_q.ending && state_q.outcome == RESULT_PROGRAM_FAIL && state_q.fail_lblock == lblock_sum[12:0]) begin
-                // a later page of the block that just failed leaves its map entry invalid
+              end else if (state_q.slot_lost[partner_slot_done] && blocks[partner_slot_done] == blocks[job_slot_q]) begin
+                // a later page of a block whose earlier page failed, timed out or was aborted leaves the map entry as it is
                 finish = 1'b1;
               end else begin
                 job_d = JOB_PROGRAM_OK;
@@ -762,6 +769,7 @@ module ftl_ctrl
         next.ending = 1'b0;
         next.result = finish_code;
         next.slot_state = '0;
+        next.slot_lost = '0;
         next.alloc_active = 1'b0;
         next.alloc_found = 1'b0;
         next.alloc_index = 12'd0;

@@ -168,6 +168,10 @@ module partition_tb;
   int program_cycles = 150;
   int read_cycles = 120;
 
+  // a slow faulty program, so that later pages are issued before it completes (0 keeps program_cycles)
+  int timeout_cycles = 0;
+  int fail_cycles = 0;
+
   // running command, as the checks see it
   logic [2:0]  command_op = 3'd0;
   int          command_lblock = 0;
@@ -530,7 +534,17 @@ module partition_tb;
         begin_command(c);
         case (channel_current[c].op)
           CHANNEL_ERASE: channel_timer[c] = erase_cycles;
-          CHANNEL_PROGRAM: channel_timer[c] = program_cycles;
+          CHANNEL_PROGRAM: begin
+            channel_timer[c] = program_cycles;
+            if (timeout_cycles != 0 && int'(channel_current[c].pblock) == timeout_block &&
+                int'(channel_current[c].page) == timeout_page) begin
+              channel_timer[c] = timeout_cycles;
+            end
+            if (fail_cycles != 0 && int'(channel_current[c].pblock) == program_fail_block &&
+                int'(channel_current[c].page) == program_fail_page) begin
+              channel_timer[c] = fail_cycles;
+            end
+          end
           default: channel_timer[c] = read_cycles;
         endcase
       end
@@ -602,7 +616,7 @@ module partition_tb;
         end
       end
       4, 5: begin
-        check(word[31:24] == 8'd0, $sformatf("walk: word %0d high byte", w));
+        check(w == 4 ? word[31:28] == 4'd0 : word[31:24] == 8'd0, $sformatf("walk: word %0d high bits", w));
         for (int s = 2 * (w - 4); s < 2 * (w - 4) + 2; s++) begin
           if (slot_taken[s] && slot_command[s].op != CHANNEL_READ) begin
             check(slot_block_of(word, s) == slot_command[s].pblock[11:0], $sformatf("walk: block of slot %0d", s));
@@ -1114,6 +1128,33 @@ module partition_tb;
     check(fail_lblock == 13'd20, "program timeout: fail_lblock");
     timeout_block = -1;
 
+    // a slow time-out on channel 0: the block's next page succeeds after it and is not added to the map
+    timeout_block = expected_winner(0);
+    timeout_page = 1;
+    timeout_cycles = 60000;
+    run(HOST_RECORD, 90, 6, RESULT_TIMEOUT, "record, slow program timeout");
+    check(flash_next[timeout_block] == 7'd3, "slow program timeout: the next page was not programmed");
+    check(u_tables.map_entry[90] == mapped(timeout_block, 1), "slow program timeout: map entry beyond the page before it");
+    check(pages_done == 16'd4, "slow program timeout: pages_done");
+
+    // a program failure on channel 0 after channel 1's time-out has stopped the command
+    timeout_block = expected_winner(1);
+    timeout_page = 2;
+    program_fail_block = expected_winner(0);
+    program_fail_page = 3;
+    fail_cycles = 100000;
+    run(HOST_RECORD, 92, 12, RESULT_TIMEOUT, "record, program fail after a timeout");
+    check(flash_next[program_fail_block] == 7'd5 && flash_next[timeout_block] == 7'd4,
+          "program fail after a timeout: the later pages were not programmed");
+    check(u_tables.map_entry[92] == UNMAPPED, "program fail after a timeout: failed block still mapped");
+    check(u_tables.state_entry[program_fail_block][13:12] == BLOCK_BAD, "program fail after a timeout: block not bad");
+    check(u_tables.map_entry[93] == mapped(timeout_block, 2), "program fail after a timeout: timed-out block's map entry");
+    check(fail_lblock == 13'd92, "program fail after a timeout: fail_lblock");
+    timeout_block = -1;
+    program_fail_block = -1;
+    timeout_cycles = 0;
+    fail_cycles = 0;
+
     // abort reported by a channel
     abort_channel = 1;
     abort_page = 3;
@@ -1250,7 +1291,7 @@ module partition_tb;
     check(result == 4'd0, "word 1 not restored");
 
     // bits outside the fields read 0 and ignore loads, under hold
-    mask = '{32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff, 32'h7fff_ffff, 32'h00ff_ffff, 32'h00ff_ffff, 32'h00ff_ffff,
+    mask = '{32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff, 32'h7fff_ffff, 32'h0fff_ffff, 32'h00ff_ffff, 32'h00ff_ffff,
              32'h0000_0fff};
     hold = 1'b1;
     pages_free = 1'b1;
@@ -1385,7 +1426,7 @@ module partition_tb;
       "smoke": cycle_limit = 120000;
       "workload": cycle_limit = 1600000;
       "record": cycle_limit = 700000;
-      "faults": cycle_limit = 700000;
+      "faults": cycle_limit = 1100000;
       "rebase": cycle_limit = 300000;
       default: cycle_limit = 60000;
     endcase
