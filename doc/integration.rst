@@ -197,7 +197,7 @@ times it flat at the shift period.
 Revisions and spare cells
 -------------------------
 
-``ID`` (0x00) reads the device code, the base revision and the metal revision, 0x5353_5220 for release 1.2. Each
+``ID`` (0x00) reads the device code, the base revision and the metal revision, 0x5353_5230 for release 1.3. Each
 metal revision bit is a tie cell with a tie of the other value placed beside it, and each level carries spare cells
 (56 in each ``ftl_ctrl`` copy, 588 at the top) with every input tied and every output open, so a later fix and its
 revision number can be made on the metal and via layers alone. The spares sit in the layout's ordinary rows and need

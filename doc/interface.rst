@@ -404,6 +404,10 @@ alone changes it without a new base layer.
      - 0x5353_5220
      - 2
      - 0
+   * - 1.3
+     - 0x5353_5230
+     - 3
+     - 0
 
 Host commands
 -------------

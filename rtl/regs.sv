@@ -98,7 +98,7 @@ module regs (
 
   // ID: device code, base-layer revision, metal revision
   localparam logic [23:0] DEVICE_CODE = 24'h53_5352;
-  localparam logic [3:0] BASE_REVISION = 4'h2;
+  localparam logic [3:0] BASE_REVISION = 4'h3;
   localparam logic [3:0] METAL_REVISION = 4'h0;
   localparam logic [31:0] TIMEOUT_RESET = 32'h0020_0000;
   localparam int IRQ_BITS = 10;

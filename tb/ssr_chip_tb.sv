@@ -32,7 +32,7 @@ module ssr_chip_tb;
   localparam logic [6:0] RECORD_STATUS   = 7'h2a;
 
   localparam logic [23:0] DEVICE_CODE    = 24'h53_5352;
-  localparam logic [3:0]  BASE_REVISION  = 4'h2;
+  localparam logic [3:0]  BASE_REVISION  = 4'h3;
   localparam logic [3:0]  METAL_REVISION = 4'h0;
   localparam logic [31:0] CHIP_ID        = {DEVICE_CODE, BASE_REVISION, METAL_REVISION};
 
