@@ -85,7 +85,9 @@
       "+test=upset +seed=3",
       "+test=tables",
       "+test=resets +seed=2",
-      "+test=errors +seed=3"
+      "+test=errors +seed=3",
+      "+test=program_timeout",
+      "+test=late_failure"
     ],
     "timescale": "1ns/1ps"
   },

@@ -58,6 +58,8 @@ module nand_flash (
   int          error_high   = 0;
   bit          stuck        = 0;
   bit          program_fail [int];
+  real         row_program_time [int];
+  bit          row_program_fail [int];
   bit          erase_fail   [int];
   int          sector_errors_once [int];
   logic [7:0]  flip_once    [int];
@@ -79,6 +81,8 @@ module nand_flash (
   int  resets          = 0;
   int  violations      = 0;
   int  program_rows [$];
+  realtime program_confirms [int];
+  realtime program_ends [int];
 
   mode_t       mode = IDLE;
   int          address_count;
@@ -268,14 +272,17 @@ module nand_flash (
 
   task automatic start_program(int target_row);
     int my_epoch;
+    real length;
     my_epoch = ++epoch;
     busy = 1;
     mode = IDLE;
+    length = row_program_time.exists(target_row) ? row_program_time[target_row] : t_program;
+    program_confirms[target_row] = $realtime;
     fork
       begin
-        #(t_program);
+        #(length);
         if (my_epoch == epoch && !stuck) begin
-          if (program_fail.exists(target_row / 64)) begin
+          if (program_fail.exists(target_row / 64) || row_program_fail.exists(target_row)) begin
             status_fail = 8'h01;
             program_fails++;
           end else begin
@@ -289,6 +296,7 @@ module nand_flash (
           end
           programs++;
           program_rows.push_back(target_row);
+          program_ends[target_row] = $realtime;
           busy = 0;
         end
       end

@@ -1686,6 +1686,169 @@ module ssr_chip_tb;
 
   endtask
 
+  // program time-out and late failure: TIMEOUT and the busy times of the slow programs, in core cycles
+  localparam int TIMEOUT_CYCLES   = 50000;
+  localparam int STALL_CYCLES     = 53000;
+  localparam int LATE_FAIL_CYCLES = 48000;
+
+  realtime     released [2] = '{-1.0, -1.0};
+
+  // die 0 of each channel, which holds block 0 of the channel that a first allocation after a format takes
+  function automatic realtime confirm_time(int channel, int row);
+    if (channel == 0)
+      return flash00.program_confirms.exists(row) ? flash00.program_confirms[row] : -1.0;
+    return flash10.program_confirms.exists(row) ? flash10.program_confirms[row] : -1.0;
+  endfunction
+
+  function automatic realtime ready_time(int channel, int row);
+    if (channel == 0)
+      return flash00.program_ends.exists(row) ? flash00.program_ends[row] : -1.0;
+    return flash10.program_ends.exists(row) ? flash10.program_ends[row] : -1.0;
+  endfunction
+
+  function automatic bit row_written(int channel, int row);
+    return channel == 0 ? flash00.written(row) : flash10.written(row);
+  endfunction
+
+  function automatic void slow_program(int channel, int row, int cycles);
+    if (channel == 0) begin
+      flash00.row_program_time[row] = cycles * period_ns;
+      flash00.row_program_fail[row] = 1;
+    end else begin
+      flash10.row_program_time[row] = cycles * period_ns;
+      flash10.row_program_fail[row] = 1;
+    end
+  endfunction
+
+  // the chip enable must rise TIMEOUT cycles after the program's confirm, while the die still holds R/B# low
+  task automatic watch_time_out(int channel, int row);
+    realtime confirmed;
+    longint  cycles;
+    while (confirm_time(channel, row) < 0.0)
+      @(posedge clk);
+    confirmed = confirm_time(channel, row);
+    while ((channel == 0 ? nand0_ce_n[0] : nand1_ce_n[0]) !== 1'b1)
+      @(posedge clk);
+    released[channel] = $realtime;
+    cycles = longint'((released[channel] - confirmed) / period_ns);
+    step($sformatf("channel %0d: program of row %0d confirmed at %0t, chip enable released %0d cycles later",
+                   channel, row, confirmed, cycles));
+    check(cycles >= TIMEOUT_CYCLES && cycles <= TIMEOUT_CYCLES + 100,
+          $sformatf("channel %0d: chip enable released %0d cycles after the confirm, expected the time-out at %0d",
+                    channel, cycles, TIMEOUT_CYCLES));
+    check((channel == 0 ? nand0_rb_n : nand1_rb_n) === 1'b0,
+          $sformatf("channel %0d: R/B# already high when the chip enable was released", channel));
+  endtask
+
+  // a page queued behind a slow program must be sent once R/B# rises, and pass
+  task automatic check_queued(int channel, int slow_row, int row, int content, string what);
+    realtime ready_at;
+    realtime confirmed;
+    int      wrong;
+    ready_at = ready_time(channel, slow_row);
+    confirmed = confirm_time(channel, row);
+    step($sformatf("%s: R/B# rose at %0t, its program confirmed at %0t", what, ready_at, confirmed));
+    check(ready_at > 0.0 && confirmed > ready_at,
+          $sformatf("%s: not programmed after R/B# rose (R/B# %0t, confirm %0t)", what, ready_at, confirmed));
+    wrong = 0;
+    for (int column = 0; column < IMAGE_BYTES; column++)
+      if (flash_peek(channel, 0, row, column) !== page_image[(content % 8) * IMAGE_BYTES + column])
+        wrong++;
+    check(row_written(channel, row) && wrong == 0,
+          $sformatf("%s: row %0d of channel %0d not programmed with the reference image (%0d bytes differ)",
+                    what, row, channel, wrong));
+  endtask
+
+  // program_timeout: a later page of the block is programmed after its page 1 timed out
+  task automatic test_program_timeout();
+    localparam int BLOCK = 6;
+    logic [31:0] status;
+    logic [27:0] entry;
+
+    bring_up();
+    flash_times(3000.0, 20000.0, 40000.0);
+    format_tables();
+    reg_write(TIMEOUT, TIMEOUT_CYCLES);
+
+    // command page 2 is page 1 of physical block 0
+    step("record of 6 pages whose command page 2 times out");
+    slow_program(0, 1, STALL_CYCLES);
+    feed_pages(0, 6);
+    fork
+      watch_time_out(0, 1);
+    join_none
+    run_command(RECORD, BLOCK, 6, 2000.0, RESULT_TIMEOUT, "record with a program time-out");
+    source.flush();
+    check(released[0] >= 0.0, "channel 0's chip enable was never released after the slow program");
+    expect_reg(FAIL_BLOCK, 32'h1fff, BLOCK, "block of the program time-out");
+    expect_irq_bit(IRQ_TIMEOUT, 1, "program time-out");
+    check(!row_written(0, 1), "page 1 of block 0 was programmed");
+    check_queued(0, 1, 2, 4, "command page 4");
+
+    step("map entry after the time-out");
+    map_entry(BLOCK, entry);
+    check(entry == {1'b1, 7'd1, 7'd0, 13'd0},
+          $sformatf("logical block %0d: map entry %07h after its page 1 timed out, expected valid with 1 page written in block 0",
+                    BLOCK, entry));
+
+    step("playback stops at the page that timed out");
+    reg_write(CODEC_FAILS, 0);
+    expect_pages(0, 2);
+    start_command(PLAYBACK, BLOCK, 6);
+    finish_command(2000.0, RESULT_NOT_MAPPED, "playback after the time-out", status);
+    check(int'(status[31:16]) == 2, $sformatf("playback after the time-out: pages done %0d, expected 2", status[31:16]));
+    repeat (200) @(posedge clk);
+    wait_playback(2, 100.0, "playback after the time-out");
+    expect_reg(CODEC_FAILS, 32'hffff_0000, 32'h0, "erased pages in the playback after the time-out");
+  endtask
+
+  // late_failure: channel 0's program fails after channel 1's time-out has stopped the record
+  task automatic test_late_failure();
+    localparam int BLOCK = 20;
+    logic [27:0] entry;
+    logic [13:0] state;
+    longint      apart;
+
+    bring_up();
+    flash_times(3000.0, 20000.0, 40000.0);
+    format_tables();
+    reg_write(TIMEOUT, TIMEOUT_CYCLES);
+
+    // command page 5 is page 2 of physical block 4096 and command page 6 page 3 of physical block 0
+    step("record of 12 pages, channel 1 times out, then channel 0's program fails");
+    slow_program(1, 2, STALL_CYCLES);
+    slow_program(0, 3, LATE_FAIL_CYCLES);
+    feed_pages(0, 12);
+    fork
+      watch_time_out(1, 2);
+    join_none
+    run_command(RECORD, BLOCK, 12, 3000.0, RESULT_TIMEOUT, "record with a time-out and a later program failure");
+    source.flush();
+    check(released[1] >= 0.0, "channel 1's chip enable was never released after the slow program");
+    apart = longint'((confirm_time(0, 3) - confirm_time(1, 2)) / period_ns);
+    step($sformatf("channel 0's failing program confirmed %0d cycles after channel 1's, it ended at %0t", apart,
+                   ready_time(0, 3)));
+    check(confirm_time(1, 2) > 0.0 && apart > 3000,
+          $sformatf("channel 0's failing program confirmed %0d cycles after channel 1's slow one", apart));
+    check(ready_time(0, 3) > released[1], "channel 0's program failed before channel 1 timed out");
+    check(!row_written(0, 3) && !row_written(1, 2), "a failed program left its page written");
+    check_queued(0, 3, 4, 8, "command page 8");
+    check_queued(1, 2, 3, 7, "command page 7");
+    expect_reg(FAIL_BLOCK, 32'h1fff, BLOCK, "block of the last failure, channel 0's program after channel 1's time-out");
+    expect_irq_bit(IRQ_TIMEOUT, 1, "program time-out");
+
+    step("map and state entries");
+    map_entry(BLOCK, entry);
+    check(entry == 28'h0, $sformatf("logical block %0d: map entry %07h after its program failed, expected invalid",
+                                    BLOCK, entry));
+    state_entry(0, state);
+    check(state[13:12] == 2'd2, $sformatf("block 0 failed a program and has state %0d", state[13:12]));
+    map_entry(BLOCK + 1, entry);
+    check(entry == {1'b1, 7'd2, 7'd0, 13'd4096},
+          $sformatf("logical block %0d: map entry %07h after its page 2 timed out, expected valid with 2 pages written in block 4096",
+                    BLOCK + 1, entry));
+  endtask
+
   // closing checks of every run
   task automatic end_run();
     // without an injected upset the three copies never disagree, so a fault inside one copy shows here
@@ -1725,6 +1888,8 @@ module ssr_chip_tb;
       "resets":   watchdog_us = 8000.0;
       "tables":   watchdog_us = 6000.0;
       "upset":    watchdog_us = 12000.0;
+      "program_timeout": watchdog_us = 3000.0;
+      "late_failure":    watchdog_us = 3000.0;
       default:    watchdog_us = 4000.0;
     endcase
     fork
@@ -1734,7 +1899,8 @@ module ssr_chip_tb;
       end
     join_none
     load_reference();
-    if (!(test inside {"smoke", "workload", "mbist", "tmr", "upset", "tables", "resets", "errors"}))
+    if (!(test inside {"smoke", "workload", "mbist", "tmr", "upset", "tables", "resets", "errors",
+                     "program_timeout", "late_failure"}))
       give_up($sformatf("unknown test %s", test));
     chosen = 1;
   end
@@ -1801,6 +1967,22 @@ module ssr_chip_tb;
     wait (chosen);
     if (test == "errors") begin
       test_errors();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (chosen);
+    if (test == "program_timeout") begin
+      test_program_timeout();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (chosen);
+    if (test == "late_failure") begin
+      test_late_failure();
       end_run();
     end
   end
