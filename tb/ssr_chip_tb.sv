@@ -1058,7 +1058,8 @@ module ssr_chip_tb;
   function automatic int state_bits(int word);
     case (word)
       3:       return 31;
-      4, 5, 6: return 24;
+      4:       return 28;
+      5, 6:    return 24;
       7:       return 12;
       default: return 32;
     endcase
