@@ -181,8 +181,8 @@ is accepted only while the controllers are idle and ``CONTROL`` bits 4:0 are all
 channel and codec units in soft reset. Otherwise it is refused with ``MBIST_STATUS`` bit 2 and ``IRQ_STATUS`` bit 7.
 MBIST runs March C- on all ten macros at once. At the end ``MBIST_STATUS`` shows done (bit 1) and one fail bit per macro
 (bits 12:3), in the order ``u_map0`` to ``u_map3``, ``u_state0``, ``u_state1``, ``u_pbuf0a``, ``u_pbuf0b``,
-``u_pbuf1a`` and ``u_pbuf1b``, and ``IRQ_STATUS`` bit 1 is set. The clean run over all ten macros took 10,249 cycles on the RTL and on the routed netlist, and a stuck cell
-planted in ``u_state1`` or ``u_pbuf1a`` set that macro's fail bit alone (release 1.0, run record *ssr_chip MBIST
+``u_pbuf1a`` and ``u_pbuf1b``, and ``IRQ_STATUS`` bit 1 is set. The clean run over all ten macros took as long as *Seedeater-SSR interface*, MBIST, gives on the RTL and on the
+routed netlist, and a stuck cell planted in ``u_state1`` or ``u_pbuf1a`` set that macro's fail bit alone (release 1.0, run record *ssr_chip MBIST
 simulation*; an estimate, from behavioural SRAM models without delays). MBIST overwrites the tables and the page buffers, so every table word reads as
 unformatted until the next format. The registers are described in *Seedeater-SSR interface*, Registers and MBIST.
 
@@ -307,7 +307,8 @@ The figures below come from *Seedeater-SSR*, Status, and name the run and commit
        (estimates)
      - the same run and record
    * - MBIST
-     - all ten macros clean in 10,249 cycles in the bench on the RTL and the netlists (estimate)
+     - all ten macros clean in the bench on the RTL and the netlists, 10,249 cycles from the rise of ``spi_cs_n``,
+       which the bench raises 100 ns after the 40th rising edge of ``spi_sck`` (estimate)
      - the same run; run record *ssr_chip MBIST simulation* (release 1.0) for the planted faults
 
 These items are open.

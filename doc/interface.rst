@@ -52,8 +52,8 @@ All digital ports are 3.3 V pads. Inputs are ``sg13g2_IOPadIn``, outputs ``sg13g
    * - ``rec_clk``
      - in
      - 
-     - Record clock, 50 MHz, asynchronous to ``clk``. It may stop while no record command runs, and must run again
-       before the next one starts.
+     - Record clock, 50 MHz, asynchronous to ``clk``. It may stop while no record command runs and ``rec_ready`` is 0,
+       and must run again before the next record command starts.
    * - ``rec_valid``
      - in
      - ``rec_clk``
@@ -270,8 +270,8 @@ registers ``TABLE_CONTROL``, ``INJECT_STATE`` and ``MBIST_CONTROL``. A write kee
    * - 0x02
      - ``STATUS``
      - RO
-     - [0] busy, [1] idle, [2] MBIST busy, [3] table engine busy (a controller request, a rebase, a format or an SPI
-       access), [7:4] result of the last command, [31:16] pages done by the running or last command. A record counts
+     - [0] busy, [1] idle, [2] MBIST busy, [3] table engine busy in that cycle (it can read 0 between the steps of a
+       rebase), [7:4] result of the last command, [31:16] pages done by the running or last command. A record counts
        the pages programmed, a playback the pages played and a scrub the pages read. Erase and format count none. A
        page that times out or is aborted is not counted, nor a later page of a block in which a page failed, timed
        out or was aborted.
@@ -528,9 +528,9 @@ MBIST
 
 ``MBIST_CONTROL`` starts March C- on all ten SRAM macros at once. The start is accepted only while ``CONTROL`` bits 4:0
 are all 1 and the controllers are idle, and is refused otherwise (``MBIST_STATUS`` bit 2, ``IRQ_STATUS`` bit 7). At the
-end ``MBIST_STATUS`` shows done and one fail bit per macro, and ``IRQ_STATUS`` bit 1 is set. The run takes 10,249 core
-cycles, to within one, from the rise of ``spi_cs_n`` that ends the ``MBIST_CONTROL`` write to the rise of ``irq`` for
-``IRQ_STATUS`` bit 1. MBIST overwrites the tables and page buffers, and every table word then reads as unformatted until
+end ``MBIST_STATUS`` shows done and one fail bit per macro, and ``IRQ_STATUS`` bit 1 is set. The run takes 10,258 to
+10,259 core cycles from the rising edge of ``spi_sck`` that takes the 40th bit of the ``MBIST_CONTROL`` write to the rise
+of ``irq`` for ``IRQ_STATUS`` bit 1. MBIST overwrites the tables and page buffers, and every table word then reads as unformatted until
 the next format.
 
 Resets
