@@ -164,12 +164,24 @@ foreach root $treed {
 }
 
 # The tree builder hangs each branch's root on a leaf of the register tree, so the roots go back to the pad.
+# A leaf buffer that fed a root alone is then left without loads, and it goes, with any buffer above it that
+# the same leaves empty.
 foreach name $branches {
   set input [[$block findInst $name] findITerm A]
   set leaf [$input getNet]
   $input disconnect
   $input connect $clock_root
   puts "branch $name taken from [$leaf getName] to the clock pad"
+  while {$leaf ne $clock_root && [llength [$leaf getITerms]] == 1 && ![llength [$leaf getBTerms]]} {
+    set driver [lindex [$leaf getITerms] 0]
+    set buffer [$driver getInst]
+    if {![$driver isOutputSignal] || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
+    set above [[$buffer findITerm A] getNet]
+    puts "[$buffer getName] left without loads, removed"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf
+    set leaf $above
+  }
 }
 estimate_parasitics -placement
 
