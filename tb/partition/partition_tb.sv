@@ -1186,6 +1186,7 @@ module partition_tb;
     run(HOST_RECORD, 50, 1, RESULT_UNFORMATTED, "record, unformatted state word");
     u_tables.state_formatted[900] = 1'b1;
     check(erase_commands == 0 || u_tables.map_entry[50] == UNMAPPED, "unformatted: map entry written");
+    check(erase_base == 8'd0, "faults: erase_base moved without a rebase");
   endtask
 
   task automatic test_rebase();
