@@ -285,26 +285,25 @@ The figures below come from *Seedeater-SSR*, Status, and name the run and commit
      - Result
      - Run (commit)
    * - ``ftl_ctrl`` at the release bars
-     - SIGNOFF PASS, 27 checks (lock N/A in the clone, passed in the working checkout)
-     - ``make signoff RELEASE=1`` on a clean checkout of ``fe7c48e`` (release 1.2)
+     - SIGNOFF PASS, 28 checks
+     - the sign-off runs of ``make signoff RELEASE=1`` on a clean checkout of ``adf5c3a`` (release 1.3)
    * - ``ssr_chip`` at the release bars
-     - SIGNOFF FAIL on electrical alone (the DQ load), 29 checks passed
+     - SIGNOFF FAIL on electrical alone (the DQ load), 30 checks passed
      - the same run
    * - Setup, slow corner, every mode
-     - top +0.639 ns (func and mbist) and +0.977 ns (shift), ``ftl_ctrl`` +0.578 ns (func) and +9.578 ns (shift)
+     - top +0.245 ns (func and mbist) and +0.981 ns (shift), ``ftl_ctrl`` +0.662 ns (func) and +9.662 ns (shift)
      - the same run, run record *Sign-off reports by level and mode*
    * - Hold, fast and slow corners, every mode
-     - top +0.128 ns fast and +0.370 ns slow, ``ftl_ctrl`` +0.071 ns fast and +0.273 ns slow
+     - top +0.123 ns fast and +0.309 ns slow, ``ftl_ctrl`` +0.074 ns fast and +0.279 ns slow
      - the same run and record
    * - Flat timing, every mode
-     - setup +0.752 ns (+0.974 ns in shift), hold +0.113 ns
+     - setup +0.460 ns (+0.964 ns in shift), hold +0.113 ns
      - the same run
    * - Power, typical corner
-     - 74.2 mW on the functional workload, 112.5 mW over the clean MBIST run (estimates)
+     - 73.4 mW on the functional workload, 111.9 mW over the clean MBIST run (estimates)
      - the same run and record
    * - Static IR drop
-     - VDD 0.185%, VSS 0.199% on the functional workload; VDD 0.393%, VSS 0.554% over MBIST; ``ftl_ctrl`` 0.018%
-       (estimates)
+     - VDD 0.178%, VSS 0.192% on the functional workload; VDD 0.393%, VSS 0.556% over MBIST; ``ftl_ctrl`` 0.019% (estimates)
      - the same run and record
    * - MBIST
      - all ten macros clean in the bench on the RTL and the netlists, 10,249 cycles from the rise of ``spi_cs_n``,
@@ -323,11 +322,11 @@ These items are open.
   pad, so no signal wire uses TopMetal2, but the bond pads themselves are on that layer.
 - The kit's extra rules marked 23 minimum-area pieces in release 1.0, where the deck cuts the partitions' wiring at
   their outlines. Sign-off does not count them, since they lie inside copies that passed on their own, and a release
-  of a design of this size leaves the extra rules out. They were not run on releases 1.1 and 1.2 (run record
+  of a design of this size leaves the extra rules out. They were not run on releases 1.1 to 1.3 (run record
   *ssr_chip sign-off*).
 - Mutation testing of the chip leaves survivors, each listed with the reason that it survives in *Testbench of
   ssr_chip*, Mutation testing. The reasons rest on reading the RTL, not on a proof.
-- The chip bench's nine runs took 44 s in a sign-off bench check of release 1.2's RTL, over their budget of 40 s,
+- The chip bench's eleven runs took 42.3 s in the release run of release 1.3, over their budget of 40 s,
   which sign-off notes and does not fail; their time depends on the machine and its load (*Testbench of ssr_chip*).
 - The MBIST runs are zero-delay simulations with behavioural SRAM models that plant one stuck cell in two of the ten
   macros, and the bench's cycle figures hold to one cycle (run record *ssr_chip MBIST simulation*).
@@ -336,5 +335,5 @@ These items are open.
   typical corner, hold at the slow corner and setup at the fast one were not compared (run record *ssr_chip boundary
   timing*).
 - No sign-off mode times the scan capture cycle, with ``test_mode`` high and ``scan_en`` low. Flat timing of it at
-  the shift period of 40 ns meets setup by 0.985 ns and hold by 0.107 ns; capture at speed is not timed (run record
+  the shift period of 40 ns meets setup by 0.087 ns and hold by 0.113 ns in the release run of release 1.3; capture at speed is not timed (run record
   *ssr_chip scan capture timing*).

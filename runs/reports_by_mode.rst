@@ -1,7 +1,7 @@
 Sign-off reports by level and mode
 ==================================
 
-Written by ``scripts/mode_reports.py`` (``make mode-reports``) from the sign-off runs ``ftl_ctrl`` (SIGNOFF PASS, sign-off 1.6d), ``ssr_chip`` (SIGNOFF FAIL, sign-off 1.6d), ``ssr_chip_mbist`` (SIGNOFF PARTIAL, sign-off 1.6d) of commit ``fe7c48e``.
+Written by ``scripts/mode_reports.py`` (``make mode-reports``) from the sign-off runs ``ftl_ctrl`` (SIGNOFF PASS, sign-off 1.6d), ``ssr_chip`` (SIGNOFF FAIL, sign-off 1.6d), ``ssr_chip_mbist`` (SIGNOFF PARTIAL, sign-off 1.6d) of commit ``adf5c3a``.
 The full reports (``setup.rpt``, ``hold.rpt`` and the electrical reports of each mode and corner, the IR and power logs) go out with the hand-off under ``reports/``.
 
 Timing
@@ -26,69 +26,69 @@ Setup counts every late check (register setup, recovery, output and latch setup)
      - func
      - setup
      - slow_1p08V_125C
-     - 0.578
+     - 0.662
      - output setup
-     - ``state_load`` to ``state_word[17]``
-     - 1577
+     - ``state_load`` to ``state_word[26]``
+     - 1581
      - 0
      - 0.000
    * - ftl_ctrl
      - func
      - hold
      - fast_1p32V_m40C
-     - 0.071
+     - 0.074
      - hold
      - ``scan_in`` to ``state_q[43]$_DFFE_PN0P_/SCD``
-     - 1577
+     - 1581
      - 0
      - 0.000
    * - ftl_ctrl
      - func
      - hold
      - slow_1p08V_125C
-     - 0.273
+     - 0.279
      - hold
      - ``scan_in`` to ``state_q[43]$_DFFE_PN0P_/SCD``
-     - 1577
+     - 1581
      - 0
      - 0.000
    * - ftl_ctrl
      - shift
      - setup
      - slow_1p08V_125C
-     - 9.578
+     - 9.662
      - output setup
-     - ``state_load`` to ``state_word[17]``
-     - 1577
+     - ``state_load`` to ``state_word[26]``
+     - 1581
      - 0
      - 0.000
    * - ftl_ctrl
      - shift
      - hold
      - fast_1p32V_m40C
-     - 0.071
+     - 0.074
      - hold
      - ``scan_in`` to ``state_q[43]$_DFFE_PN0P_/SCD``
-     - 1577
+     - 1581
      - 0
      - 0.000
    * - ftl_ctrl
      - shift
      - hold
      - slow_1p08V_125C
-     - 0.273
+     - 0.279
      - hold
      - ``scan_in`` to ``state_q[43]$_DFFE_PN0P_/SCD``
-     - 1577
+     - 1581
      - 0
      - 0.000
    * - ssr_chip
      - func
      - setup
      - slow_1p08V_125C
-     - 0.639
+     - 0.245
      - setup
-     - ``u_kes.state[0]$_DFFE_PP0P_/Q`` to ``u_kes.operand_b2[7]$_DFFE_PP_/D``
+     - ``u_ftl2/worst_lblock[1]`` to ``u_regs.irq_status[9]$_DFF_PP0_/D``
      - 15395
      - 0
      - 0.000
@@ -96,9 +96,9 @@ Setup counts every late check (register setup, recovery, output and latch setup)
      - func
      - hold
      - fast_1p32V_m40C
-     - 0.128
+     - 0.123
      - hold
-     - ``u_syn1.syn[25]$_DFFE_PP_/Q`` to ``u_syn1.syn[6]$_DFFE_PP_/SCD``
+     - ``u_spi.held_wdata[21]$_DFFE_PP_/Q`` to ``scan_lockup_2_3/D``
      - 15214
      - 0
      - 0.000
@@ -106,9 +106,9 @@ Setup counts every late check (register setup, recovery, output and latch setup)
      - func
      - hold
      - slow_1p08V_125C
-     - 0.370
+     - 0.309
      - hold
-     - ``u_seq1.write_ptr$_DFFE_PP0P_/Q`` to ``u_seq1.entry_op[2]$_DFFE_PP0P_/SCD``
+     - ``u_map2.din_q[0]$_DFF_P_/Q`` to ``u_map2.u_macro/A_DIN[0]``
      - 15214
      - 0
      - 0.000
@@ -116,9 +116,9 @@ Setup counts every late check (register setup, recovery, output and latch setup)
      - mbist
      - setup
      - slow_1p08V_125C
-     - 0.639
+     - 0.245
      - setup
-     - ``u_kes.state[0]$_DFFE_PP0P_/Q`` to ``u_kes.operand_b2[7]$_DFFE_PP_/D``
+     - ``u_ftl2/worst_lblock[1]`` to ``u_regs.irq_status[9]$_DFF_PP0_/D``
      - 15395
      - 0
      - 0.000
@@ -126,9 +126,9 @@ Setup counts every late check (register setup, recovery, output and latch setup)
      - mbist
      - hold
      - fast_1p32V_m40C
-     - 0.128
+     - 0.123
      - hold
-     - ``u_syn1.syn[25]$_DFFE_PP_/Q`` to ``u_syn1.syn[6]$_DFFE_PP_/SCD``
+     - ``u_spi.held_wdata[21]$_DFFE_PP_/Q`` to ``scan_lockup_2_3/D``
      - 15214
      - 0
      - 0.000
@@ -136,9 +136,9 @@ Setup counts every late check (register setup, recovery, output and latch setup)
      - mbist
      - hold
      - slow_1p08V_125C
-     - 0.370
+     - 0.309
      - hold
-     - ``u_seq1.write_ptr$_DFFE_PP0P_/Q`` to ``u_seq1.entry_op[2]$_DFFE_PP0P_/SCD``
+     - ``u_map2.din_q[0]$_DFF_P_/Q`` to ``u_map2.u_macro/A_DIN[0]``
      - 15214
      - 0
      - 0.000
@@ -146,7 +146,7 @@ Setup counts every late check (register setup, recovery, output and latch setup)
      - shift
      - setup
      - slow_1p08V_125C
-     - 0.977
+     - 0.981
      - setup
      - ``u_regs.irq$_DFF_PP0_/Q`` to ``irq``
      - 12977
@@ -156,9 +156,9 @@ Setup counts every late check (register setup, recovery, output and latch setup)
      - shift
      - hold
      - fast_1p32V_m40C
-     - 0.128
+     - 0.123
      - hold
-     - ``u_syn1.syn[25]$_DFFE_PP_/Q`` to ``u_syn1.syn[6]$_DFFE_PP_/SCD``
+     - ``u_spi.held_wdata[21]$_DFFE_PP_/Q`` to ``scan_lockup_2_3/D``
      - 12972
      - 0
      - 0.000
@@ -166,9 +166,9 @@ Setup counts every late check (register setup, recovery, output and latch setup)
      - shift
      - hold
      - slow_1p08V_125C
-     - 0.370
+     - 0.309
      - hold
-     - ``u_seq1.write_ptr$_DFFE_PP0P_/Q`` to ``u_seq1.entry_op[2]$_DFFE_PP0P_/SCD``
+     - ``u_map2.din_q[0]$_DFF_P_/Q`` to ``u_map2.u_macro/A_DIN[0]``
      - 12972
      - 0
      - 0.000
@@ -191,29 +191,29 @@ Power at the typical corner alone, from the activity of the named zero-delay ben
      - Pads
      - IR drop VDD; VSS
    * - ftl_ctrl
-     - 2.66 mW on the run test=workload,seed=1, mode func, corner typ_1p20V_25C
-     - 2.66
-     - 2.18
-     - 0.48
+     - 2.645 mW on the run test=workload,seed=1, mode func, corner typ_1p20V_25C
+     - 2.64
+     - 2.15
+     - 0.49
      - 0.001
      - 0.00
      - 0.00
-     - 0.018333 % (at most 0.5), 0.22 mV at state_q[40]$_DFFE_PN0P_ (12.427, 14.628); 0.01775 % (at most 0.5), 0.213 mV at ch_block[0]$_DFF_PN0_ (447.783, 33.717)
+     - 0.019333 % (at most 0.5), 0.232 mV at state_q[190]$_DFF_PN0_ (11.467, 212.171); 0.017917 % (at most 0.5), 0.215 mV at ch_page[8]$_DFF_PN0_ (445.383, 48.837)
    * - ssr_chip
-     - 74.19 mW on the run test=workload,seed=1, mode func, corner typ_1p20V_25C
-     - 74.19
-     - 36.53
-     - 29.67
-     - 0.016
-     - 8.50
-     - 31.42
-     - 0.18542 % (at most 2.5), 2.22 mV at clkbuf_4_0__f_macro_clock15075 (1196.4, 706.352); 0.19925 % (at most 2.5), 2.39 mV at clkbuf_2_0_0__01295_ (2061.36, 831.989)
-   * - ssr_chip_mbist
-     - 112.5 mW on the run +test=mbist +macro_fault=u_state1 +macro_fault_row=700 +macro_fault_bit=37 +macro_fault_from=2, mode mbist, corner typ_1p20V_25C
-     - 112.45
-     - 97.11
-     - 7.34
+     - 73.37 mW on the run test=workload,seed=1, mode func, corner typ_1p20V_25C
+     - 73.37
+     - 35.89
+     - 29.53
      - 0.015
-     - 76.70
+     - 8.46
+     - 31.42
+     - 0.17808 % (at most 2.5), 2.14 mV at clkbuf_4_0__f_macro_clock14823 (1196.4, 706.352); 0.19133 % (at most 2.5), 2.3 mV at clkbuf_leaf_346__01295_ (2059.44, 1519.95)
+   * - ssr_chip_mbist
+     - 111.9 mW on the run +test=mbist +macro_fault=u_state1 +macro_fault_row=700 +macro_fault_bit=37 +macro_fault_from=2, mode mbist, corner typ_1p20V_25C
+     - 111.86
+     - 96.54
+     - 7.38
+     - 0.015
+     - 76.65
      - 0.02
-     - 0.39317 % (at most 2.5), 4.72 mV at clkbuf_8_43_0__01295_ (1326.96, 1568.19); 0.5535 % (at most 2.5), 6.64 mV at u_map2.u_macro (2462, 1884.35)
+     - 0.39208 % (at most 2.5), 4.7 mV at clkbuf_5_4_0__01295_ (1684.08, 1568.19); 0.55608 % (at most 2.5), 6.67 mV at u_map2.u_macro (2462, 1884.35)

@@ -124,3 +124,11 @@ release_fe7c48e,ssr_chip,release sign-off,shift,0.977,0.000,0.128,10,0,,42742,55
 release_fe7c48e,ssr_chip,flat timing,func,0.752,0.000,0.113,,,,,,release_1_2.rst
 release_fe7c48e,ssr_chip,flat timing,mbist,0.752,0.000,0.113,,,,,,release_1_2.rst
 release_fe7c48e,ssr_chip,flat timing,shift,0.974,0.000,0.113,,,,,,release_1_2.rst
+release_adf5c3a,ftl_ctrl,release sign-off,func,0.662,0.000,0.074,,0,61321,3900,60.4,release_1_3.rst
+release_adf5c3a,ftl_ctrl,release sign-off,shift,9.662,0.000,0.074,,0,61321,3900,60.4,release_1_3.rst
+release_adf5c3a,ssr_chip,release sign-off,func,0.245,0.000,0.123,4,0,,42253,55.4,release_1_3.rst
+release_adf5c3a,ssr_chip,release sign-off,mbist,0.245,0.000,0.123,4,0,,42253,55.4,release_1_3.rst
+release_adf5c3a,ssr_chip,release sign-off,shift,0.981,0.000,0.123,4,0,,42253,55.4,release_1_3.rst
+release_adf5c3a,ssr_chip,flat timing,func,0.460,0.000,0.113,,,,,,release_1_3.rst
+release_adf5c3a,ssr_chip,flat timing,mbist,0.460,0.000,0.113,,,,,,release_1_3.rst
+release_adf5c3a,ssr_chip,flat timing,shift,0.964,0.000,0.113,,,,,,release_1_3.rst
