@@ -92,6 +92,7 @@ module nand_flash (
   bit          busy = 0;
   bit          array_busy = 0;
   bit          page_valid = 0;
+  bit          cache_sequence = 0;
   int          page_row;
   int          page_flips;
   int          cache_flips;
@@ -352,8 +353,14 @@ module nand_flash (
     end
     if (array_busy && !(value inside {8'h70, 8'hff, 8'h31, 8'h3f}))
       violation($sformatf("command %02h during a cache read", value));
+    // a read cache sequence opened by 31h is ended by 3Fh (or a reset) before any other read, program or erase
+    if (cache_sequence && (value inside {8'h00, 8'h80, 8'h60}))
+      violation($sformatf("command %02h with a read cache sequence open, not ended by 3Fh", value));
     case (value)
-      8'hff: start_reset();
+      8'hff: begin
+        cache_sequence = 0;
+        start_reset();
+      end
       8'h70: mode = STATUS_OUT;
       8'h00: begin
         mode = READ_ADDRESS;
@@ -369,8 +376,10 @@ module nand_flash (
       8'h31, 8'h3f: begin
         if (!page_valid)
           violation($sformatf("%02h without a page read", value));
-        else
+        else begin
+          cache_sequence = value == 8'h31;
           start_cache(value == 8'h31);
+        end
       end
       8'h80: begin
         mode = PROGRAM_ADDRESS;

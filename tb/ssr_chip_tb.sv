@@ -1534,6 +1534,21 @@ module ssr_chip_tb;
     run_command(PLAYBACK, 4, 2, 1000.0, RESULT_OK, "playback after codec reset");
     wait_playback(2, 100.0, "playback after codec reset");
     flash_errors(0, 0);
+
+    // Page 0 of a scrub of four pages opens a read cache sequence (31h) on channel 0, and the channel reset falls
+    // in its transfer, before page 2 continues the sequence. The next scrub begins with page 0, which does not
+    // continue it, so the sequencer must end the sequence with 3Fh on the die that holds it before its 00h.
+    step("channel 0 reset with a read cache sequence open");
+    feed_pages(6, 4);
+    run_command(RECORD, 6, 4, 1000.0, RESULT_OK, "record of four pages for a cache read");
+    start_command(SCRUB, 6, 4);
+    while (!(flash00.cache_sequence || flash01.cache_sequence))
+      @(posedge clk);
+    soft_reset(5'b00100, 200);
+    finish_command(500.0, RESULT_ABORTED, "scrub under channel 0 reset with a cache read open", status);
+    check(flash00.cache_sequence || flash01.cache_sequence, "no read cache sequence open after the channel reset");
+    run_command(SCRUB, 6, 4, 1000.0, RESULT_OK, "scrub after a channel reset with a cache read open");
+    check(!flash00.cache_sequence && !flash01.cache_sequence, "a read cache sequence still open after the scrub");
   endtask
 
   // errors: erase and program failures, nine-error sectors, erased page, stuck die, full buffers
