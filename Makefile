@@ -257,6 +257,26 @@ $(CHIP)/final.gds: $(CHIP)/final.odb $(FTL)/final.gds scripts/def_to_gds.py scri
 	$(call tile_fill,$(CHIP)/sealed.gds,$@,$(CHIP)/13_fill.log)
 	grep "fill tiles" $(CHIP)/13_fill.log
 
+# The space beside TopMetal2 lines wider than 5.0 um (TM2.bR), which the sign-off DRC does not report. The kit's
+# rule decks run it with shielding on, so that a wide line's own edge hides the pair: on two 6 um lines 3 um
+# apart they report nothing. The bad layout holds two line pairs that break the rule and three that keep it.
+.PHONY: chip-wide-space wide-space-fails
+chip-wide-space: $(CHIP)/final.gds scripts/check_wide_space.py
+	klayout -zz -r scripts/check_wide_space.py -rd input=$(CHIP)/final.gds -rd cell=ssr_chip > $(CHIP)/wide_space.log 2>&1 \
+	  || { cat $(CHIP)/wide_space.log; exit 1; }
+	cat $(CHIP)/wide_space.log
+	grep -qx "TM2.bR: 0 markers" $(CHIP)/wide_space.log
+
+wide-space-fails: scripts/check_wide_space.py tests/cases/wide_space_bad.py
+	mkdir -p build/wide_space_bad
+	klayout -zz -r tests/cases/wide_space_bad.py -rd output=build/wide_space_bad/bad.gds
+	klayout -zz -r scripts/check_wide_space.py -rd input=build/wide_space_bad/bad.gds -rd cell=wide_space_bad \
+	  > build/wide_space_bad/check.log 2>&1 || { cat build/wide_space_bad/check.log; exit 1; }
+	cat build/wide_space_bad/check.log
+	grep -qx "TM2.bR: 2 markers" build/wide_space_bad/check.log
+	grep -q "marker at (100.00, 7.50), 200.00 x 3.00 um" build/wide_space_bad/check.log
+	grep -q "marker at (50.00, 57.50), 100.00 x 3.00 um" build/wide_space_bad/check.log
+
 .PHONY: chip-density
 chip-density: $(CHIP)/final.gds
 	$(call density,$(realpath $(CHIP))/final.gds,ssr_chip,$(realpath $(CHIP))/density,$(CHIP)/density.log)
@@ -463,7 +483,7 @@ model:
 # clean MBIST runs alike with the kit's SRAM models.
 ci: ci-function ftl-check ftl-equivalence ftl-floorplan-check check-floorplan-fails check-design-fails ci-early \
   check-redundancy check-redundancy-fails bench-four-state bench-four-state-fails check-pad-list check-pad-list-fails \
-  mbist-kit-sram mbist-kit-sram-fails
+  mbist-kit-sram mbist-kit-sram-fails wide-space-fails
 
 .PHONY: ci-function ci-early
 ci-function:
@@ -724,7 +744,7 @@ own_checks = flat-timing flat-timing-fails scan-shift-routed scan-shift-routed-f
   chip-floorplan-check-fails check-floorplan-fails check-pad-order check-pad-order-fails check-redundancy check-redundancy-fails \
   check-macro-controls check-macro-controls-fails \
   bench-four-state bench-four-state-fails chip-utilization handoff-fails mbist-kit-sram mbist-kit-sram-fails \
-  capture-timing capture-timing-fails boundary-timing boundary-timing-fails
+  capture-timing capture-timing-fails boundary-timing boundary-timing-fails chip-wide-space wide-space-fails
 # RELEASE=1 judges both levels at the release bars, where an open item fails.
 release_flag = $(if $(RELEASE),--release)
 .PHONY: signoff own-checks

@@ -17,8 +17,10 @@ set_voltage_domain -power VDD -ground VSS
 # A ring on TopMetal1 and TopMetal2 takes the five VDD and five VSS pads. Metal5 runs along the rows
 # mid-row, as in the partition, TopMetal1 crosses the rows, and TopMetal2 carries power only. Both rings
 # and their gaps fit in the 19.7 um between the core and the pads' inner edge, or the outer one is dropped.
+# The rings run along the die on TopMetal2, whose lines wider than 5.0 um need 5.0 um of space over a run of
+# more than 50 um (TM2.bR), so the gap there is 5.0 um; TopMetal1, which runs up the sides, keeps 3.0 um.
 define_pdn_grid -name core
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 6.0 -spacings 3.0 -core_offsets 2.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 6.0 -spacings {3.0 5.0} -core_offsets 2.0 \
   -connect_to_pads -connect_to_pad_layers {TopMetal1 TopMetal2}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer Metal5 -width 1.0 -spacing 14.12 -pitch 30.24 -offset 8.95 -snap_to_grid
