@@ -210,19 +210,31 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   lappend registers $pin
 }
 
-# Delay cells go in front of the pins while one brings the gap that the script measures nearer to zero, each
-# time the one that leaves the smallest gap, by its delay at the slow corner with a light load. A buffer is the
-# finest step. Taking only cells that fit the gap left up to 0.2 ns of it open.
+# Delay cells go in front of the pins, each time the one from which the gap that the script measures can come
+# nearest to zero with at most two more cells, the larger cell on a tie, by their delays at the slow corner with
+# a light load, until no cell brings the gap nearer to zero. A buffer is the finest step. A choice by the gap
+# that one cell leaves by itself can overshoot by half the largest cell.
 proc delay_behind {pins name gap_script} {
+  set cells {sg13g2_dlygate4sd3_1 0.69 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.21 sg13g2_buf_1 0.15}
+  set more {0.0}
+  foreach {- first} $cells {
+    lappend more $first
+    foreach {- second} $cells { lappend more [expr {$first + $second}] }
+  }
   set index 0
   while {$index < 8} {
     set gap [uplevel 1 $gap_script]
     set cell ""
-    set left [expr {abs($gap)}]
-    foreach {candidate delay} {sg13g2_dlygate4sd3_1 0.69 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.21 sg13g2_buf_1 0.15} {
-      if {abs($gap - $delay) < $left} {
+    set best [expr {abs($gap)}]
+    foreach {candidate delay} $cells {
+      set reach ""
+      foreach sum $more {
+        set left [expr {abs($gap - $delay - $sum)}]
+        if {$reach eq "" || $left < $reach} { set reach $left }
+      }
+      if {$reach < $best - 0.001} {
         set cell $candidate
-        set left [expr {abs($gap - $delay)}]
+        set best $reach
       }
     }
     if {$cell eq ""} break
