@@ -15,17 +15,17 @@ ssr_chip,bench_mbist_cycles,10249
 ssr_chip,bench_mbist_end_ns,124635
 ssr_chip,bench_mbist_start_ns,22335
 ssr_chip,bench_page_clear_cycles,4403
-ssr_chip,cell_area_um2,708875
+ssr_chip,cell_area_um2,716213
 ssr_chip,core_area_um2,5.79911e+06
 ssr_chip,die_area_um2,9.72987e+06
 ssr_chip,excepted_endpoints,878
 ssr_chip,exceptions,21
-ssr_chip,hold_slack_ns,0.123363
+ssr_chip,hold_slack_ns,0.124009
 ssr_chip,max_delays_ns,10
 ssr_chip,multicycles,3
 ssr_chip,period_ns,10
-ssr_chip,power_mw,73.3668
-ssr_chip,setup_slack_ns,0.245345
+ssr_chip,power_mw,73.393
+ssr_chip,setup_slack_ns,0.488744
 ssr_chip,synth_cells,29608
 ssr_chip,timed_endpoints,43481
-ssr_chip,wire_length_um,5.30251e+06
+ssr_chip,wire_length_um,5.29716e+06
