@@ -7,8 +7,8 @@ ring, ten SRAM macros, memory BIST, three scan chains and three placed copies of
 package and on a board, and to reuse the partition: the views of both levels, the pads, clocks, resets and modes, the
 IR-drop budget that the levels share and the partition's abstract.
 
-This manual describes release 1.0, commit ``4627b0c``, which is not signed off. At the release bars the partition
-passes and the die fails on the DQ pads' load alone (run record *Release 1.0*). Every view described here is
+This manual describes release 1.4, commit ``1a2c0d6``, which is not signed off. At the release bars the partition
+passes and the die fails on the DQ pads' load alone (run record *Release 1.4*). Every view described here is
 therefore a preliminary one, and the open items at the end of this manual say what stands between it and a signed-off
 release.
 
@@ -197,7 +197,8 @@ times it flat at the shift period.
 Revisions and spare cells
 -------------------------
 
-``ID`` (0x00) reads the device code, the base revision and the metal revision, 0x5353_5230 for release 1.3. Each
+``ID`` (0x00) reads the device code, the base revision and the metal revision, 0x5353_5230 for releases 1.3 and
+1.4, which differ on TopMetal2 and in the clock tree and routing but not in their revision number. Each
 metal revision bit is a tie cell with a tie of the other value placed beside it, and each level carries spare cells
 (56 in each ``ftl_ctrl`` copy, 588 at the top) with every input tied and every output open, so a later fix and its
 revision number can be made on the metal and via layers alone. The spares sit in the layout's ordinary rows and need
@@ -219,14 +220,14 @@ budget as below, and each level's sign-off limits hold it to its own share.
      - Run (commit)
    * - ``ssr_chip``
      - 2.5%
-     - VDD 0.170%, VSS 0.188%
-     - VDD 0.391%, VSS 0.554%
-     - release 1.0 (``4627b0c``), run record *Sign-off reports by level and mode*
+     - VDD 0.180%, VSS 0.192%
+     - VDD 0.394%, VSS 0.556%
+     - release 1.4 (``1a2c0d6``), run record *Sign-off reports by level and mode*
    * - ``ftl_ctrl``
      - 0.5%
-     - 0.023%
+     - 0.019%
      - Not run at this level; the top's MBIST run counts each copy by its view
-     - release 1.0 (``4627b0c``), the same record
+     - release 1.4 (``1a2c0d6``), the same record
 
 Every figure is an estimate, since it rests on the partitions' power from their Liberty views and on activity from a
 zero-delay run.
@@ -286,24 +287,24 @@ The figures below come from *Seedeater-SSR*, Status, and name the run and commit
      - Run (commit)
    * - ``ftl_ctrl`` at the release bars
      - SIGNOFF PASS, 28 checks
-     - the sign-off runs of ``make signoff RELEASE=1`` on a clean checkout of ``adf5c3a`` (release 1.3)
+     - the sign-off runs of ``make signoff RELEASE=1`` on a clean checkout of ``1a2c0d6`` (release 1.4)
    * - ``ssr_chip`` at the release bars
      - SIGNOFF FAIL on electrical alone (the DQ load), 30 checks passed
      - the same run
    * - Setup, slow corner, every mode
-     - top +0.245 ns (func and mbist) and +0.981 ns (shift), ``ftl_ctrl`` +0.662 ns (func) and +9.662 ns (shift)
+     - top +0.489 ns (func and mbist) and +0.982 ns (shift), ``ftl_ctrl`` +0.662 ns (func) and +9.662 ns (shift)
      - the same run, run record *Sign-off reports by level and mode*
    * - Hold, fast and slow corners, every mode
-     - top +0.123 ns fast and +0.309 ns slow, ``ftl_ctrl`` +0.074 ns fast and +0.279 ns slow
+     - top +0.124 ns fast and +0.316 ns slow, ``ftl_ctrl`` +0.074 ns fast and +0.279 ns slow
      - the same run and record
    * - Flat timing, every mode
-     - setup +0.460 ns (+0.964 ns in shift), hold +0.113 ns
+     - setup +0.459 ns (+0.965 ns in shift), hold +0.108 ns
      - the same run
    * - Power, typical corner
      - 73.4 mW on the functional workload, 111.9 mW over the clean MBIST run (estimates)
      - the same run and record
    * - Static IR drop
-     - VDD 0.178%, VSS 0.192% on the functional workload; VDD 0.393%, VSS 0.556% over MBIST; ``ftl_ctrl`` 0.019% (estimates)
+     - VDD 0.180%, VSS 0.192% on the functional workload; VDD 0.394%, VSS 0.556% over MBIST; ``ftl_ctrl`` 0.019% (estimates)
      - the same run and record
    * - MBIST
      - all ten macros clean in the bench on the RTL and the netlists, 10,249 cycles from the rise of ``spi_cs_n``,
@@ -322,12 +323,17 @@ These items are open.
   pad, so no signal wire uses TopMetal2, but the bond pads themselves are on that layer.
 - The kit's extra rules marked 23 minimum-area pieces in release 1.0, where the deck cuts the partitions' wiring at
   their outlines. Sign-off does not count them, since they lie inside copies that passed on their own, and a release
-  of a design of this size leaves the extra rules out. They were not run on releases 1.1 to 1.3 (run record
+  of a design of this size leaves the extra rules out. They were not run on releases 1.1 to 1.4 (run record
   *ssr_chip sign-off*).
+- The sign-off DRC does not report rule TM2.bR, 5 um of space beside a TopMetal2 line wider than 5 um over a run of
+  more than 50 um, and passed release 1.3, whose ring loops broke it along the south and north sides. Release 1.4's
+  loops are 5 um apart there, and ``make chip-wide-space``, one of the project's own checks, finds no marker on its
+  GDS (run record *Release 1.4*).
 - Mutation testing of the chip leaves survivors, each listed with the reason that it survives in *Testbench of
   ssr_chip*, Mutation testing. The reasons rest on reading the RTL, not on a proof.
-- The chip bench's eleven runs took 42.3 s in the release run of release 1.3, over their budget of 40 s,
-  which sign-off notes and does not fail; their time depends on the machine and its load (*Testbench of ssr_chip*).
+- The chip bench's eleven runs took 25.8 s in the release run of release 1.4 and 42.3 s in that of release 1.3,
+  against their budget of 40 s, which sign-off notes and does not fail; their time depends on the machine and its
+  load (*Testbench of ssr_chip*).
 - The MBIST runs are zero-delay simulations with behavioural SRAM models that plant one stuck cell in two of the ten
   macros, and the bench's cycle figures hold to one cycle (run record *ssr_chip MBIST simulation*).
 - The partition's Liberty views, by which sign-off times the top, agree with flat timing within 50 ps at every compared
@@ -335,5 +341,6 @@ These items are open.
   typical corner, hold at the slow corner and setup at the fast one were not compared (run record *ssr_chip boundary
   timing*).
 - No sign-off mode times the scan capture cycle, with ``test_mode`` high and ``scan_en`` low. Flat timing of it at
-  the shift period of 40 ns meets setup by 0.087 ns and hold by 0.113 ns in the release run of release 1.3; capture at speed is not timed (run record
+  the shift period of 40 ns meets setup by 0.468 ns and hold by 0.108 ns in the release run of release 1.4; capture
+  at speed is not timed (run record
   *ssr_chip scan capture timing*).

@@ -1392,8 +1392,10 @@ Power and clock structure
 
 The top grid has Metal1 rails, Metal5 straps across the core and over the macros, where they cross the SRAMs' Metal4
 supply pins, TopMetal1 straps the other way, and TopMetal2 straps for power only, joined to a core ring fed by the five
-VDD and five VSS pads. The ring's two loops are 6 um wide and 3 um apart, 2 um outside the core, so that both fit in the
-19.7 um between the core and the pads' inner edge. The pads' supply buses join the ring on the west and east sides by
+VDD and five VSS pads. The ring's two loops are 6 um wide, 2 um outside the core, and 5 um apart on TopMetal2, which
+runs along the south and north sides and needs 5 um beside a line wider than 5 um over more than 50 um (TM2.bR), and
+3 um apart on TopMetal1 up the west and east sides, so that both fit in the 19.7 um between the core and the pads'
+inner edge. The pads' supply buses join the ring on the west and east sides by
 straps from the grid generator, and each core supply pad on the north and south sides by straps of its own: VDD on
 TopMetal2 from the pad's TopMetal2 pin onto the outer loop, VSS on TopMetal1 from the pad's bus, under the VDD loop, onto
 the inner one. The top's TopMetal2 joins each partition's TopMetal1 pins. Static drop is held to 2.5% at the top
@@ -1404,8 +1406,10 @@ The ``clk`` tree is rooted near the west ``clk`` pad and reaches the ten macros,
 (balanced against their views' insertion delay) and the top's registers, with at most eight loads on any clock net. The
 macros' clocks are planned about 1.1 ns ahead of their I/O registers at the slow corner, because ``A_DIN`` holds about
 1.05 ns and ``A_ADDR`` about 0.85 ns after the clock there, while the inputs have about 9 ns of setup to spare and the
-reads gain the 1.1 ns. The ``rec_clk`` and ``spi_sck`` trees stay local to their pads, and ``scan_en`` gets a buffer
-tree.
+reads gain the 1.1 ns. The register tree starts behind delay cells that give the macros that advance, and the MBIST
+clock gate's branch and the test clock multiplexers' inputs get delay cells that bring their registers level with the
+rest, all on placement estimates; the routed repair passes level the clock gate's branch again on extracted
+parasitics. The ``rec_clk`` and ``spi_sck`` trees stay local to their pads, and ``scan_en`` gets a buffer tree.
 
 Timing budgets
 --------------

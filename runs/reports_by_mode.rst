@@ -1,7 +1,7 @@
 Sign-off reports by level and mode
 ==================================
 
-Written by ``scripts/mode_reports.py`` (``make mode-reports``) from the sign-off runs ``ftl_ctrl`` (SIGNOFF PASS, sign-off 1.6d), ``ssr_chip`` (SIGNOFF FAIL, sign-off 1.6d), ``ssr_chip_mbist`` (SIGNOFF PARTIAL, sign-off 1.6d) of commit ``adf5c3a``.
+Written by ``scripts/mode_reports.py`` (``make mode-reports``) from the sign-off runs ``ftl_ctrl`` (SIGNOFF PASS, sign-off 1.6d), ``ssr_chip`` (SIGNOFF FAIL, sign-off 1.6d), ``ssr_chip_mbist`` (SIGNOFF PARTIAL, sign-off 1.6d) of commit ``1a2c0d6``.
 The full reports (``setup.rpt``, ``hold.rpt`` and the electrical reports of each mode and corner, the IR and power logs) go out with the hand-off under ``reports/``.
 
 Timing
@@ -86,9 +86,9 @@ Setup counts every late check (register setup, recovery, output and latch setup)
      - func
      - setup
      - slow_1p08V_125C
-     - 0.245
-     - setup
-     - ``u_ftl2/worst_lblock[1]`` to ``u_regs.irq_status[9]$_DFF_PP0_/D``
+     - 0.489
+     - output setup
+     - ``u_seq1.dq_oe_q[0]$_DFFE_PP0P_/Q`` to ``nand1_dq[0]``
      - 15395
      - 0
      - 0.000
@@ -96,9 +96,9 @@ Setup counts every late check (register setup, recovery, output and latch setup)
      - func
      - hold
      - fast_1p32V_m40C
-     - 0.123
+     - 0.124
      - hold
-     - ``u_spi.held_wdata[21]$_DFFE_PP_/Q`` to ``scan_lockup_2_3/D``
+     - ``u_spi.held_wdata[24]$_DFFE_PP_/Q`` to ``scan_lockup_1_3/D``
      - 15214
      - 0
      - 0.000
@@ -106,9 +106,9 @@ Setup counts every late check (register setup, recovery, output and latch setup)
      - func
      - hold
      - slow_1p08V_125C
-     - 0.309
+     - 0.316
      - hold
-     - ``u_map2.din_q[0]$_DFF_P_/Q`` to ``u_map2.u_macro/A_DIN[0]``
+     - ``u_map2.din_q[7]$_DFF_P_/Q`` to ``u_map2.u_macro/A_DIN[7]``
      - 15214
      - 0
      - 0.000
@@ -116,9 +116,9 @@ Setup counts every late check (register setup, recovery, output and latch setup)
      - mbist
      - setup
      - slow_1p08V_125C
-     - 0.245
-     - setup
-     - ``u_ftl2/worst_lblock[1]`` to ``u_regs.irq_status[9]$_DFF_PP0_/D``
+     - 0.489
+     - output setup
+     - ``u_seq1.dq_oe_q[0]$_DFFE_PP0P_/Q`` to ``nand1_dq[0]``
      - 15395
      - 0
      - 0.000
@@ -126,9 +126,9 @@ Setup counts every late check (register setup, recovery, output and latch setup)
      - mbist
      - hold
      - fast_1p32V_m40C
-     - 0.123
+     - 0.124
      - hold
-     - ``u_spi.held_wdata[21]$_DFFE_PP_/Q`` to ``scan_lockup_2_3/D``
+     - ``u_spi.held_wdata[24]$_DFFE_PP_/Q`` to ``scan_lockup_1_3/D``
      - 15214
      - 0
      - 0.000
@@ -136,9 +136,9 @@ Setup counts every late check (register setup, recovery, output and latch setup)
      - mbist
      - hold
      - slow_1p08V_125C
-     - 0.309
+     - 0.316
      - hold
-     - ``u_map2.din_q[0]$_DFF_P_/Q`` to ``u_map2.u_macro/A_DIN[0]``
+     - ``u_map2.din_q[7]$_DFF_P_/Q`` to ``u_map2.u_macro/A_DIN[7]``
      - 15214
      - 0
      - 0.000
@@ -146,7 +146,7 @@ Setup counts every late check (register setup, recovery, output and latch setup)
      - shift
      - setup
      - slow_1p08V_125C
-     - 0.981
+     - 0.982
      - setup
      - ``u_regs.irq$_DFF_PP0_/Q`` to ``irq``
      - 12977
@@ -156,9 +156,9 @@ Setup counts every late check (register setup, recovery, output and latch setup)
      - shift
      - hold
      - fast_1p32V_m40C
-     - 0.123
+     - 0.124
      - hold
-     - ``u_spi.held_wdata[21]$_DFFE_PP_/Q`` to ``scan_lockup_2_3/D``
+     - ``u_spi.held_wdata[24]$_DFFE_PP_/Q`` to ``scan_lockup_1_3/D``
      - 12972
      - 0
      - 0.000
@@ -166,9 +166,9 @@ Setup counts every late check (register setup, recovery, output and latch setup)
      - shift
      - hold
      - slow_1p08V_125C
-     - 0.309
+     - 0.316
      - hold
-     - ``u_map2.din_q[0]$_DFF_P_/Q`` to ``u_map2.u_macro/A_DIN[0]``
+     - ``u_map2.din_q[7]$_DFF_P_/Q`` to ``u_map2.u_macro/A_DIN[7]``
      - 12972
      - 0
      - 0.000
@@ -200,20 +200,20 @@ Power at the typical corner alone, from the activity of the named zero-delay ben
      - 0.00
      - 0.019333 % (at most 0.5), 0.232 mV at state_q[190]$_DFF_PN0_ (11.467, 212.171); 0.017917 % (at most 0.5), 0.215 mV at ch_page[8]$_DFF_PN0_ (445.383, 48.837)
    * - ssr_chip
-     - 73.37 mW on the run test=workload,seed=1, mode func, corner typ_1p20V_25C
-     - 73.37
+     - 73.39 mW on the run test=workload,seed=1, mode func, corner typ_1p20V_25C
+     - 73.39
      - 35.89
-     - 29.53
-     - 0.015
+     - 29.55
+     - 0.016
      - 8.46
      - 31.42
-     - 0.17808 % (at most 2.5), 2.14 mV at clkbuf_4_0__f_macro_clock14823 (1196.4, 706.352); 0.19133 % (at most 2.5), 2.3 mV at clkbuf_leaf_346__01295_ (2059.44, 1519.95)
+     - 0.18042 % (at most 2.5), 2.16 mV at clkbuf_4_0__f_macro_clock14823 (1196.4, 706.352); 0.1915 % (at most 2.5), 2.3 mV at clkbuf_leaf_346__01295_ (2059.44, 1519.95)
    * - ssr_chip_mbist
      - 111.9 mW on the run +test=mbist +macro_fault=u_state1 +macro_fault_row=700 +macro_fault_bit=37 +macro_fault_from=2, mode mbist, corner typ_1p20V_25C
      - 111.86
      - 96.54
-     - 7.38
+     - 7.37
      - 0.015
      - 76.65
      - 0.02
-     - 0.39208 % (at most 2.5), 4.7 mV at clkbuf_5_4_0__01295_ (1684.08, 1568.19); 0.55608 % (at most 2.5), 6.67 mV at u_map2.u_macro (2462, 1884.35)
+     - 0.39358 % (at most 2.5), 4.72 mV at clkbuf_5_4_0__01295_ (1684.08, 1568.19); 0.55608 % (at most 2.5), 6.67 mV at u_map2.u_macro (2462, 1884.35)

@@ -132,3 +132,11 @@ release_adf5c3a,ssr_chip,release sign-off,shift,0.981,0.000,0.123,4,0,,42253,55.
 release_adf5c3a,ssr_chip,flat timing,func,0.460,0.000,0.113,,,,,,release_1_3.rst
 release_adf5c3a,ssr_chip,flat timing,mbist,0.460,0.000,0.113,,,,,,release_1_3.rst
 release_adf5c3a,ssr_chip,flat timing,shift,0.964,0.000,0.113,,,,,,release_1_3.rst
+release_1a2c0d6,ftl_ctrl,release sign-off,func,0.662,0.000,0.074,,0,61321,3900,60.4,release_1_4.rst
+release_1a2c0d6,ftl_ctrl,release sign-off,shift,9.662,0.000,0.074,,0,61321,3900,60.4,release_1_4.rst
+release_1a2c0d6,ssr_chip,release sign-off,func,0.489,0.000,0.124,9,0,,42775,55.5,release_1_4.rst
+release_1a2c0d6,ssr_chip,release sign-off,mbist,0.489,0.000,0.124,9,0,,42775,55.5,release_1_4.rst
+release_1a2c0d6,ssr_chip,release sign-off,shift,0.982,0.000,0.124,9,0,,42775,55.5,release_1_4.rst
+release_1a2c0d6,ssr_chip,flat timing,func,0.459,0.000,0.108,,,,,,release_1_4.rst
+release_1a2c0d6,ssr_chip,flat timing,mbist,0.459,0.000,0.108,,,,,,release_1_4.rst
+release_1a2c0d6,ssr_chip,flat timing,shift,0.965,0.000,0.108,,,,,,release_1_4.rst

@@ -29,7 +29,8 @@ Fixes
 
 * The pads' ``vdd``, ``vss``, ``iovdd`` and ``iovss`` pins join VDD, VSS, IOVDD and IOVSS before abutment, so
   the buses and the bond pads of the supply pads are on those nets, and each gets a port.
-* The ring's loops are 6 um wide and 3 um apart, 2 um outside the core, 17 um in all.
+* The ring's loops are 6 um wide and 3 um apart, 2 um outside the core, 17 um in all. (Since commit ``81a18d2``
+  the TopMetal2 loops along the south and north sides are 5 um apart, 19 um in all, for rule TM2.bR.)
 * The grid generator joins the pads on the west and east sides (``-connect_to_pad_layers``). On the north and
   south sides the ring runs along the pads' buses and it draws nothing, so the grid stage draws straps to each
   core supply pad there: VDD on TopMetal2 from the pad's inner TopMetal2 pin, VSS on TopMetal1 from its bus,
