@@ -381,9 +381,10 @@ registers ``TABLE_CONTROL``, ``INJECT_STATE`` and ``MBIST_CONTROL``. A write kee
 
 ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. It is an asynchronous level.
 
-The base revision changes with every release that changes the base layers. Each bit of the metal revision is the
-output of its own tie cell, with a tie of the other value placed beside it, so a release on the metal and via layers
-alone changes it without a new base layer.
+The base revision changes with every release that changes the RTL, and the metal revision with a change made on the
+metal and via layers alone. A release that lays out the same RTL again keeps the ``ID`` of the release before it. Each
+bit of the metal revision is the output of its own tie cell, with a tie of the other value placed beside it, so a
+release on the metal and via layers alone changes it without a new base layer.
 
 .. list-table::
    :header-rows: 1
@@ -405,6 +406,10 @@ alone changes it without a new base layer.
      - 2
      - 0
    * - 1.3
+     - 0x5353_5230
+     - 3
+     - 0
+   * - 1.4
      - 0x5353_5230
      - 3
      - 0
